@@ -1,0 +1,598 @@
+==========================
+Ulverston-CLE slice plan
+==========================
+
+Ulverston-CLE is the collision-bitmap lookup slice of the motion-planning processor. A slice takes
+the occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's edge bitmap from
+eight SRAM banks and ORs the bitmaps into one result bit per roadmap edge. The result leaves on the
+east edge as 256-bit beats, and the graph-search engine ORs the results of the 32 slices of the chip.
+We close the block flat in ASAP7 at 900 MHz (``clk``, 1,111 ps) and then add frame abort as a
+functional ECO on the routed database.
+
+This document is the specification of the core and its physical plan. What is seen at the ports and
+registers is specified in the interface specification (``doc/interface.rst``), and the review
+findings are kept in ``doc/design_review.rst``.
+
+Parameters
+==========
+
+The sizing parameter is ``EDGES`` (default 1,024, legal 768 to 1,280 in steps of 64). The other
+sizes follow from it.
+
+===============  ======================  ======  =======  =======
+name             value                   768     1,024    1,280
+===============  ======================  ======  =======  =======
+``GROUPS``       ``EDGES``/64            12      16       20
+``BEATS`` (B)    ceil(``EDGES``/256)     3       4        5
+``CHAIN_ROWS``   ceil(``EDGES``/192)     4       6        7
+===============  ======================  ======  =======  =======
+
+Table format and hash
+=====================
+
+A voxel ID ``v`` (10 bits) maps to bank ``v[2:0] ^ v[5:3] ^ v[8:6]`` and primary row
+``{1'b0, v[9:3]}``. The map is a bijection, so every voxel owns exactly one primary row and rows
+carry no tag. Neighbouring voxels along any grid axis fall in different banks. Rows 0 to 127 of a
+bank are primary rows, and rows 128 to 255 form its overflow half.
+
+A row is 256 bits wide.
+
+=================  ==========================================================
+bits               field
+=================  ==========================================================
+70k+63 to 70k      segment k mask (k = 0, 1, 2), bit i is edge 64g+i
+70k+68 to 70k+64   segment k group g
+70k+69             segment k valid
+216 to 210         link, overflow row (SRAM row 128 + link) in the same bank
+217                link valid
+255 to 218         reserved, written as 0 and ignored
+=================  ==========================================================
+
+The primary row has depth 0 and each continuation row adds one. A voxel has at most ``GROUPS``
+groups, so a legal chain has at most ``CHAIN_ROWS`` rows. There are two table errors:
+
+- a valid segment with a group at or above ``GROUPS`` is dropped;
+- a valid link on a row at depth ``CHAIN_ROWS``-1 is not followed.
+
+Every row read with at least one error adds 1 to ``TABLE_ERRORS``, so the count can rise by up to
+8 in a cycle. The frame completes normally, and a corrupt table can never hang the slice.
+
+Units and pipeline
+==================
+
+==================  ===========================  =====================================================
+unit                module (instance)            contents
+==================  ===========================  =====================================================
+voxel ingest        ``cle_ingest`` (u_ingest)    two-beat skid buffer, registered ``ingest_ready``,
+                                                 hash, duplicate-lane retire, frame admission
+issue window        ``cle_issue_window``         eight voxel entries, one continuation register per
+                    (u_window)                   bank, grant, refill, frame tracking
+bank                ``cle_bank``                 issue register, ``cle_bank_ram`` around
+                    (gen_bank[b].u_bank)         ``fakeram7_256x256``, SRAM stage, read register
+load path           ``cle_load`` (u_load)        row buffer, write announce, ``load_ready``
+scatter crossbar    ``cle_scatter`` (u_scatter)  24 segments into ``GROUPS`` accumulators, two buffers
+result readout      ``cle_readout`` (u_readout)  frame order, registered beat select and
+                                                 ``result_valid``, buffer release
+register port       ``cle_register_port``        ``reg_clk`` front end, four-phase bridge, counters
+                    (u_register_port)
+wrappers            ``cle_clock_gate``,          ICG, two-flop synchronizer, reset synchronizer
+                    ``cle_synchronizer``,        (u_core_reset, u_reg_reset, u_bridge_reset)
+                    ``cle_reset_synchronizer``
+==================  ===========================  =====================================================
+
+The pipeline is counted from the cycle in which the last beat of a frame is accepted (cycle 0).
+The frame has no bank conflict and no continuation, and the readout is idle.
+
+=====  =========================================================================================
+cycle  stage
+=====  =========================================================================================
+0      beat accepted, hashed and written to the skid buffer at the clock edge
+1      skid buffer offers the lanes, the window takes them at the edge (``frame_entered``)
+2      grant, issue register loaded at the edge
+3      issue register drives the SRAM pins across the strip, SRAM captures at the edge
+4      SRAM data 218 ps after the edge, read register loaded at the edge
+5      read register drives segments to the scatter (ORed at the edge) and its link to the window,
+       ``frame_complete`` high, ``result_valid`` registered at the edge
+6      first result beat on ``result_data``, straight from the buffer through the beat select
+=====  =========================================================================================
+
+A read granted in cycle g therefore has its issue register in g+1, its SRAM stage in g+2 and its
+read register in g+3. A link in the read register in g+3 is written into the continuation register
+at the end of g+3, and the continuation is granted in g+4.
+
+Voxel ingest and frame admission
+================================
+
+A beat is hashed when it is accepted. Lane k (k > 0) whose voxel ID equals a lower lane of the same
+beat is retired at once and never offered, so lane 0 is always offered. The skid buffer holds two
+beats and offers up to eight lanes to the window in arrival order (the older beat's lanes 0 to 3,
+then the newer beat's), each with a pending bit, its bank, its primary row and its frame parity. A
+beat accepted at the end of cycle t is offered from t+1. The window takes the first
+``take_count`` pending lanes, and a beat leaves the skid buffer when none of its lanes is pending.
+
+Frames have a one-bit parity p, 0 after reset, which toggles after a beat with ``ingest_frame_end``
+is accepted. A beat is the first beat of a frame when no frame is open at ingest. The ingest unit
+sends two pulses per parity to the window and the readout:
+
+- ``frame_open[p]`` in the cycle that the first beat of a frame of parity p is accepted;
+- ``frame_entered[p]`` in the cycle that the window takes the last pending lane of that frame's
+  end beat.
+
+``ingest_ready`` is a register. Its value in cycle t is computed at the end of t-1, after that
+cycle's acceptance and take. It is 1 when the core is out of reset, the skid buffer holds at most
+one beat with pending lanes, and, if the next beat would be a first beat, ``buffer_free`` is set
+for that frame's parity. Admission is thus decided at a frame's first beat, and a frame never waits
+in the skid buffer for its buffer.
+
+Issue window
+============
+
+The window holds eight entries ``{valid, bank, row[6:0], frame}`` with an age order, and one
+continuation register ``cont[b] = {valid, row[6:0], frame, depth[2:0]}`` per bank. Grant, retire
+and refill complete in one cycle. Every cycle, in this order:
+
+#. A bank with ``bank_blocked[b]`` set (a loader write this cycle) grants nothing.
+#. Otherwise, a bank whose ``cont[b]`` is valid grants it, with address ``{1'b1, row}``, its frame
+   and its depth.
+#. Otherwise, the bank grants the oldest valid entry of that bank, whatever its frame, with address
+   ``{1'b0, row}`` and depth 0.
+#. Granted entries retire. The entries that are then free take the first
+   N = min(free entries, pending lanes) offered lanes in arrival order (``take_count`` = N). The
+   new entries are younger than every entry already present and are ordered among themselves by
+   arrival. A lane taken at the end of cycle t can be granted from t+1.
+#. ``cont[b]`` takes the bank's link when ``link_valid[b]`` is set (row, frame and depth from the
+   link). Otherwise it is cleared if it was granted and kept if not.
+
+The load path announces a write only when the bank's read register holds no followable link (see
+below), so a valid ``cont[b]`` is never blocked and is always granted in the cycle after it is
+written. The window asserts both properties: ``bank_blocked[b]`` never meets a valid ``cont[b]``,
+and a link never lands on a valid ``cont[b]`` that is not being granted. Rows of two frames can be
+granted in the same cycle, and each carries its own frame bit.
+
+Frame tracking is kept in the window. ``ended[p]`` is set at the end of a cycle with
+``frame_entered[p]`` and cleared at the end of a cycle with ``frame_open[p]``. The two never fall
+in the same cycle, because a buffer is opened only after its previous frame has been read out.
+
+- ``frame_complete[p]`` = ``ended[p]`` and no valid entry of parity p and no valid ``cont`` of
+  parity p and not ``bank_busy[p]``. It is combinational and only meaningful while buffer p holds
+  an open frame.
+- ``bank_busy[p]`` is the OR over the banks of a read of parity p in the issue register, in the
+  SRAM stage, or in the read register with a followable link.
+- ``entry_count`` is the number of valid entries and ``frame_pending[p]`` is set when an entry or a
+  ``cont`` of parity p is valid, both taken from the state at the start of the cycle.
+
+Outputs of the window are don't-care while its reset is asserted. The window's state is cleared
+at every clock edge during reset.
+
+Bank pipeline
+=============
+
+The issue register ``{read_valid, write_valid, addr[7:0], frame, depth}`` takes the grant, or the
+loader write in the cycle that the bank is blocked. The SRAM pins are
+``ce = (read_valid | write_valid) & ~scan_enable``, ``we = write_valid``, ``addr`` and the row
+buffer's 256-bit write bus. The SRAM stage register ``{valid, frame, depth}`` follows the issue
+register, and the read register ``{valid, frame, depth, row bits 217:0}`` takes the SRAM data, its
+data bits behind a clock gate enabled by the SRAM stage valid.
+
+From the read register, a segment is valid when its valid bit is set and its group is below
+``GROUPS``. A link is followable when its valid bit is set and the row's depth is below
+``CHAIN_ROWS``-1, and it goes to the window with the row's frame and depth+1. ``link_pending[b]``
+is the followable link of bank b, for the load path.
+
+Load path
+=========
+
+The loader writes a row as four 64-bit words, word 0 to word 3 in order. The address, drop and
+``load_ready`` rules are given in the interface specification. A word 3 that completes a row makes a
+write pending for its bank, and the row buffer drives the write bus of all eight SRAMs until the
+write is done.
+
+The write is announced by the register ``bank_blocked``. In a cycle t-1, a pending write that is not
+yet announced is announced when ``link_pending[b]`` of its bank is 0 in t-1. ``bank_blocked[b]`` is
+then high in cycle t only. The bank grants nothing in t, its issue register takes the write at the
+end of t, and the SRAM writes at the end of t+1. A link seen in t-1 holds the announcement off,
+because that link is written into ``cont[b]`` at the end of t-1 and must be granted in t. A link
+that arrives in t itself is granted in t+1, so no continuation register can overflow.
+
+A read of the same row granted before t returns the old row, and one granted after t returns the
+new row.
+
+Scatter crossbar and readout
+============================
+
+There are two accumulator buffers, p = 0 and 1, of ``GROUPS`` x 64 bits. At every clock edge
+
+``acc[p][g][i] <= clear[p] ? 0 : acc[p][g][i] | OR over s of (seg_valid[s] & seg_frame[s] == p & seg_group[s] == g & seg_mask[s][i])``
+
+over the 24 segments s (8 banks x 3). Each (buffer, group) has a clock gate enabled by
+``clear[p]`` or any select of (p, g). The accumulators have no reset. The readout holds
+``clear`` at ``2'b11`` during core reset and in the first cycle after it.
+
+Each buffer has four states, FREE, OPEN, READ and CLEAR.
+
+- FREE goes to OPEN after ``frame_open[p]``.
+- OPEN goes to READ when the readout starts the frame.
+- READ goes to CLEAR after the frame's last beat is accepted. ``clear[p]`` is high in the CLEAR
+  cycle, from a register, so ``result_ready`` never drives the clear.
+- CLEAR goes to FREE after one cycle.
+
+``buffer_free[p]`` is set in FREE and in CLEAR. A frame whose first beat is accepted in the cycle
+after CLEAR ORs its first segment five cycles later, so the clear is never late. Readout serves frames in frame
+order from ``next_out`` (0 after reset). At the end of a cycle in which no beat is shown, or the
+shown frame's last beat is accepted, a buffer ``next_out`` that is OPEN with ``frame_complete`` set
+starts: ``result_valid`` is set, the one-hot beat select points at beat 0, and ``next_out`` toggles.
+An accepted beat advances the select, and ``result_last`` is registered with it.
+``result_data`` is the selected beat through an AND-OR of the select registers and is not
+registered again. It is 0 while ``result_valid`` is low.
+
+Register port
+=============
+
+The register port runs on ``reg_clk`` and crosses to ``clk`` through a four-phase request and
+acknowledge with two-flop synchronizers. Address, write data and direction are held in ``reg_clk``
+registers without reset, so no reset can change them under the core's capture. The bridge's
+``clk`` half is reset by ``reg_rst_n`` brought into ``clk`` (u_bridge_reset), not by ``rst_n``. An
+access is made in the ``clk`` cycle in which the synchronized request is high, the acknowledge is
+low and the core is out of reset. Read data is held in a core register until the acknowledge falls.
+The protocol, the registers and the counter rules are in the interface specification.
+
+Resets
+======
+
+No flip-flop has an asynchronous reset pin. Each reset input is brought into its domain by a
+two-flop reset synchronizer (no reset on its own flops) for assertion and release, and it is used as
+a synchronous reset. SRAM inputs therefore change only after clock edges, even when ``rst_n`` falls
+just before one.
+
+================  ===============  ===================  =============================================
+synchronizer      input            clock                resets
+================  ===============  ===================  =============================================
+u_core_reset      ``rst_n``        ``clk``              ingest, window, banks, load, scatter clear,
+                                                        readout, core registers and counters
+u_reg_reset       ``reg_rst_n``    ``reg_clk``          register-port front end
+u_bridge_reset    ``reg_rst_n``    ``clk``              bridge ``clk`` half (request synchronizer,
+                                                        acknowledge, read data)
+================  ===============  ===================  =============================================
+
+We derive the minimum length from one edge lost to metastability in the first stage, two
+synchronizer stages, and one edge at which the synchronous reset acts. The core clears completely at
+one edge, and the readout clears the accumulators at that edge too, so ``rst_n`` needs four edges.
+The register-port reset must also clear the bridge handshake on both sides before either side
+leaves reset.
+
+- ``rst_n`` low for at least 4 ``clk`` rising edges, with ``clk`` running.
+- ``reg_rst_n`` low for at least 5 ``reg_clk`` rising edges, with ``clk`` running as well. With a
+  late first stage, the front end clears its request at the 4th edge. If ``reg_rst_n`` rose just
+  after that edge, the bridge's ``clk`` half could leave reset in the same ``clk`` cycle in which the
+  synchronized request falls, and a late request synchronizer would then serve the abandoned request
+  again. The 5th edge puts a full ``reg_clk`` period between the two. The bridge half sees at least
+  36 ``clk`` edges of reset, and the acknowledge that it clears reaches ``reg_clk`` within the same
+  five edges.
+- At power-up, both held low together for those lengths.
+
+With these lengths, the synchronous reset acts from the 3rd ``clk`` edge after ``rst_n`` falls (the
+4th when the first stage resolves late) to the 2nd edge after it rises (or the 3rd). What the ports
+show during and after each reset is in the interface specification.
+
+Throughput and latency
+======================
+
+Hashed frames (four distinct banks in every beat, no links, no loader writes, ``result_ready``
+high) run at exactly 4 voxels per cycle. Each beat is taken in the cycle after it is accepted and
+granted whole in the next, and with eight entries the window never holds back a take.
+
+The first result beat leaves 6 cycles after the frame's last beat is accepted. A frame that finds
+the previous frame's readout running waits for it, so its first beat leaves at most 5+B cycles after
+its last voxel (10 at B = 5). A frame whose first beat is accepted only while its buffer is free
+cannot queue behind two frames, so this is the worst case for frames without continuations. A
+frame queued behind a frame with continuations waits for that frame, because results carry no frame
+number. We read the 10-cycle requirement as applying to a stream of frames without continuations.
+
+A continuation is granted exactly 4 cycles after its parent, against a limit of 6, because a valid
+``cont[b]`` always wins its bank and is never blocked.
+
+Minimum frame length
+--------------------
+
+The buffer of frame f frees only after its readout, and frame f+2 needs it. Let frame f have its
+last beat accepted in cycle c and let frames have L beats. Its beats are shown in cycles c+6 to
+c+5+B, its CLEAR cycle is c+6+B, and ``ingest_ready`` can be high for frame f+2 from c+7+B. At the
+full rate frame f+2 starts in c+L+1. The full rate therefore needs
+
+    L >= B + 6 beats (9, 10 and 11 beats at 768, 1,024 and 1,280 edges).
+
+Frame f+1 starts its readout at c+L+6 or later, after frame f's readout ends at c+5+B, so it does
+not add a wait. Below that length two frames take L+B+6 cycles in steady state, or 8L/(L+B+6)
+voxels per cycle. Four-beat frames give 2.29 voxels per cycle at 1,024 edges.
+
+Reference model figures
+=======================
+
+The reference model (``model/cle_model.py``) models the core cycle by cycle by the rules above. It
+checks every frame's result against the OR of the table and the frame order, and it asserts the
+window's two invariants. The figures below were made by ``python3 model/cle_model.py --report``
+(``make model-report``). A rate is the number of accepted voxels divided by the cycles from the
+first accepted beat to the last, inclusive, with ``ingest_valid`` and ``result_ready`` held high.
+A latency is the cycle in which the first result beat is shown minus the cycle in which the
+frame's last beat was accepted.
+
+The workloads use fixed seeds:
+
+- hashed: 24 frames of 16 to 64 beats, four distinct banks in every beat, no links, and the same
+  frames with ``result_ready`` low in a random half of the cycles;
+- cluttered: 24 frames of 32 to 64 beats of distinct voxels in random order, over a table in
+  which 256 voxels have one continuation row and 64 have two;
+- the cluttered frames again, with the loader writing 64 rows into unused overflow rows;
+- 32 back-to-back one-beat frames (R4), the same frames with 12 idle cycles before each (R1),
+  two-beat frames whose end beat comes after 4 to 8 idle cycles (R1), 32 back-to-back padded
+  one-voxel frames (R11);
+- a one-beat frame whose voxel has a full chain followed by a one-beat frame (R3);
+- 16 hashed frames of 4 beats from reset (R6), and 48 such frames, measured over frames 8 to 39;
+- hashed frames of fixed length L = 1 to B+9, for the shortest length at 4.0 voxels per cycle;
+- a table-error frame with an over-long chain and a row with two bad group indices.
+
+=====================================================  =======  =====  =====  =====
+figure                                                 limit    768    1,024  1,280
+=====================================================  =======  =====  =====  =====
+hashed frames, voxels per cycle                        >= 4.0   4.000  4.000  4.000
+hashed frames, ``result_ready`` high half the time              4.000  4.000  4.000
+cluttered frames, voxels per cycle                     >= 3.0   3.603  3.603  3.603
+cluttered frames with loader writes, voxels per cycle           3.592  3.592  3.592
+continuation after its parent, cycles                  <= 6     4      4      4
+first beat, hashed frames, cycles                      <= 10    6      6      6
+first beat, isolated one-beat frames (R1)              <= 10    6      6      6
+first beat, end beat after an idle gap (R1)            <= 10    6      6      6
+first beat, back-to-back one-beat frames (R4)          <= 10    8      9      10
+first beat, back-to-back padded frames (R11)           <= 10    8      9      10
+first beat of a frame behind a full chain (R3)                  20     29     34
+16 frames of 4 beats from reset, voxels per cycle               2.586  2.415  2.246
+4-beat frames in steady state, voxels per cycle                 2.462  2.286  2.133
+shortest frame at 4.0 voxels per cycle, beats          B+6      9      10     11
+``TABLE_ERRORS`` after the table-error frames                   2      2      2
+=====================================================  =======  =====  =====  =====
+
+Every target is met at all three sizes, and every frame's result equals the OR of its voxels'
+rows. The cluttered rate does not depend on ``EDGES``, because the workload is long enough that
+readout never waits. The model also writes the issue window's traces for its unit bench
+(``python3 model/cle_model.py --traces tests/cases``).
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core area is the cell area after scan plus eight macros of 33.25 x 84 um (2,793 um2 each,
+22,344 um2 in all), divided by the starting utilization of 0.46. The aspect ratio is 5:1, set by
+the column's slice pitch. We estimate 7,500 um2 of cells (about 54,000 cells at an average of
+0.14 um2), which gives
+
+- core area (7,500 + 22,344) / 0.46 = 64,900 um2;
+- height sqrt(64,900 / 5) = 114 um and width 570 um;
+- a channel of 114 - 84 = 30 um above the macros.
+
+The estimate is replaced by the synthesized area at RTL freeze, and the outline is fixed then.
+
+Zones
+-----
+
+The strip runs west to east in the order of the data flow.
+
+==============  =================================================================  ==========
+zone            contents                                                           width (um)
+==============  =================================================================  ==========
+west            pins, ingest, issue window, issue registers, load path, register   50
+                port
+pairs A and B   banks 0 to 3                                                       2 x 81.5
+scatter         crossbar and accumulators, bit sliced                              130
+pairs C and D   banks 4 to 7                                                       2 x 81.5
+east            result pin buffers, spares                                         about 64
+==============  =================================================================  ==========
+
+A bank pair is two macros (2 x 33.25 um) and a shared logic column of 15 um between them, which
+holds both banks' read registers. The SRAMs stand upright, the west macro of a pair in MY and the
+east one in R0, so both face their M4 pins into the logic column and keep horizontal pin access.
+The macros sit flush with the south core edge. The scatter sits between pairs B and C, so no cut of
+the strip carries more than four banks' segments. The crossbar is laid out in 64 bit slices stacked
+along the height, slice i holding mask bit i of every group in both buffers. The east pins of
+``result_data`` are ordered by slice, so the slices run to the pins without crossing.
+
+Pins
+----
+
+The long edges face the neighbouring slices and carry no pins. Ingest (44 pins), load (79), the
+register port (78), ``clk``, ``rst_n`` and the scan ports (19) sit on the west edge, 222 pins in
+114 um. The result link (259 pins) sits on the east edge, one pin per 0.44 um, which is every
+ninth M4 track.
+
+Densest cut
+-----------
+
+The densest cut runs north to south through an SRAM of pair C, east of the scatter. It carries
+
+- four banks' segments and links, 4 x 218 = 872 wires;
+- the result bus, 256 wires;
+- the write data bus, 256 wires;
+- the grant requests of four banks, about 50 wires;
+
+about 1,434 wires in all. The horizontal layers are M2, M4 and M6, and the macro blocks M1 to M4,
+so M2 and M4 cross the cut only in the 30 um channel. With the platform's track pitches (M2 270 nm,
+M4 48 nm, M6 64 nm):
+
+=========  ==============  ===========
+layer      span (um)       tracks
+=========  ==============  ===========
+M2         30              111
+M4         30              625
+M6         114             1,781
+total                      2,517
+=========  ==============  ===========
+
+After the platform's global-route derating of 0.25 the cut offers 1,888 tracks, so it runs at 76%.
+Over the macro, M6 alone offers 984 derated tracks. The write data bus therefore stays in the north
+channel and drops into each logic column, while segments, links and the result bus use M6 over the
+macros. The M8 power vias must not land on M6 over the macros' pin columns. The first global route's
+congestion report and layer usage check this cut.
+
+Layers and power
+----------------
+
+Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps that tie the rails up, and a mesh on M8
+and M9. The supply sources for the IR-drop analysis sit on the M9 straps under the bump sites, at an
+assumed pitch of 40 um per rail until the column's bump map is known. The block is flat, so the
+whole 2% static IR-drop limit per rail is its own, with each bank taken at 5 mW.
+
+Clocking
+========
+
+``clk`` enters on the west edge. A trunk runs along the strip, and its taps are delay-matched so
+that the tree is balanced rather than growing from west to east. Sign-off holds the registers on
+port paths (ingest and load in the west zone, the readout beside the scatter) within 30 ps of their
+mean arrival. We aim for all of them within 25 ps of each other at SS and FF, for under 50 ps of
+global skew and for under 350 ps of insertion delay. The SRAM clock pins are clocked about 50 ps
+ahead of their bank's flops, which eases hold at the SRAM inputs and adds setup time after the
+218 ps read.
+
+``reg_clk`` (10 ns) is local to the west zone and is asynchronous to ``clk``. In scan shift both
+clocks run at 10 ns. Scan replaces every flop except the synchronizer and reset-synchronizer flops.
+The eight ``clk`` chains are balanced within one flop and stitched by location, chain 8 covers the
+``reg_clk`` domain, and no chain ends on a synchronizer's first stage. Clock gates take
+``scan_enable`` on their test pin, and the SRAM wrapper gates ``ce`` with ``scan_enable``, so
+shifting never reads or writes a bank.
+
+Timing budgets
+==============
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV, 30 ps of setup and 8 ps of
+hold uncertainty. A core cycle of 1,111 ps leaves 1,081 ps after setup uncertainty. The SRAM has a
+typical view only, so its arcs take a 10% derate (read 240 ps, setup 55 ps).
+
+=============================================================  ==========  ==========  =========
+path                                                           port (ps)   estimate    margin
+                                                                           (ps)        (ps)
+=============================================================  ==========  ==========  =========
+window loop, entry state to grant, retire, refill, entry       none        the whole   40 on the
+state                                                                      cycle       refill
+issue register to SRAM pins, up to 500 um, SRAM setup, SRAM    none        555         526
+clock 50 ps early
+SRAM read to read register in the logic column                 none        about 300   about 780
+read register, up to 340 um, 24-term OR, accumulator           none        650         431
+read register to window continuation register, up to 500 um    none        400         681
+``ingest_voxel`` to hash to skid buffer                        555         95          431
+``result_ready``, up to 300 um, to the beat select register    445         255         381
+accumulator, beat select, up to 300 um, to ``result_data``     445         450         186
+register port, on ``reg_clk`` (10 ns)                          4,000       under 1 ns  over 4,900
+=============================================================  ==========  ==========  =========
+
+Crossings between the clocks and from the reset inputs are bounded at one core period (1,111 ps).
+The refill and accumulator clear paths keep at least 40 ps of setup slack in the base, for the
+abort ECO.
+
+Latency budget
+--------------
+
+=========================================================  ==========  =======  ======
+bound                                                      pipeline    limit    spare
+=========================================================  ==========  =======  ======
+continuation after its parent                              4           6        2
+first beat, readout idle                                   6           10       4
+first beat, behind the previous frame's readout            5 + B       10       5 - B
+=========================================================  ==========  =======  ======
+
+No cycle is spare at 1,280 edges. A transport register on the segment buses would make the queued
+case 6 + B, which limits ``EDGES`` to 1,024. The scatter path must therefore close in one cycle at
+any size above 1,024.
+
+Size
+----
+
+============================================================  ========================
+unit                                                          cells at 1,024 edges
+============================================================  ========================
+scatter and accumulators (2 x 1,024 bits, 13 cells a bit)     27,000
+scatter select and mask fan-out buffers                       3,500
+banks (8 read registers of 220 flops, hold and repeaters)     9,000
+buses along the strip (repeaters)                             5,000
+window, ingest, load, readout                                 5,000
+register port and counters                                    1,500
+clock tree, scan hold buffers and spares                      3,000
+total                                                         about 54,000
+============================================================  ========================
+
+Only the scatter scales with ``EDGES``, at about 30,000 cells per 1,024 edges, so 768 edges give
+about 46,000 cells and 1,280 about 62,000. These are estimates, replaced after the first synthesis,
+which also sets ``EDGES`` nearest to 50,000 placed cells. Vt is LVT first, with SLVT kept under 28%
+of cells.
+
+Frame abort ECO
+===============
+
+The abort changes the window's refill, the bank pipeline's valid bits, the continuation registers and
+the accumulator clear. The base already has synchronous clears on window entries, continuation
+registers, pipeline valid bits and accumulator buffers, and the skid buffer can drop a frame's
+waiting beats. Spare gates and two spare scan flops on existing clock leaves are placed beside the
+window and beside the scatter.
+
+Verification
+============
+
+The top-level testbench is written from this specification and the interface specification by an
+engineer who did not write the RTL. Its runs are planned as follows.
+
+==================  ===========================================================================
+run                 content
+==================  ===========================================================================
+workload            sustained hashed and cluttered frames, ``hashed_voxels_per_cycle``,
+                    ``cluttered_voxels_per_cycle``, ``first_beat_latency_cycles``, activity for
+                    power
+hashed_short        16 hashed frames of 4 beats, rate against the model
+back_to_back        back-to-back one-beat and padded one-voxel frames, isolated frames, an end
+                    beat after 4 to 8 idle cycles
+chains              cluttered frames with chains, a short frame behind a full chain,
+                    continuation latency
+loader_traffic      loader writes to the banks of a cluttered frame in flight
+core_reset          core reset in mid-frame, mid-readout and between the words of a row
+reg_reset           register-port reset in mid-access
+reset_matrix        each reset at its minimum length, alone and together, in each cycle of a
+                    register transfer, from a random start
+table_errors        over-long chain and bad group index
+backpressure        ``result_ready`` low at random
+registers           register map, counter writes against events
+==================  ===========================================================================
+
+The issue window's unit bench (``tests/window/cle_issue_window_tb.sv``, ``make test-window``)
+replays the model's traces and compares every output of ``cle_issue_window`` in every cycle.
+
+=====  =============================================================================
+case   kind of test
+=====  =============================================================================
+R1     bench run, model run
+R2     bench run, window unit bench, window assertion
+R3     bench run, window unit bench, model run
+R4     bench run, model run
+R5     window unit bench, bench assertion on continuation latency
+R6     bench run, model run
+R7     sign-off clocks check, own skew script
+R8     bench runs
+R9     bench run
+R10    abort revision bench run
+R11    bench run, model run
+R12    bench run at the chosen ``EDGES``, model run at 768, 1,024 and 1,280
+R13    own scan shift simulation
+R14    none (open interface question)
+R15    flow run (global route congestion)
+R16    flow run (synthesis)
+R17    bench run, model run
+C1     bench run, sign-off crossings check
+C2     window unit bench, window assertion, bench run
+C3     bench run
+C4     bench run
+C5     bench runs
+=====  =============================================================================
+
+The review table names the run that covers each case.
+
+Sign-off
+========
+
+We harden no partition, and the block is flat, so sign-off's timing is the flat timing.
