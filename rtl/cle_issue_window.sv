@@ -24,6 +24,7 @@ module cle_issue_window (
   output logic [1:0]      frame_pending
 );
 
+  // COUNT FUNCTIONS
   // One-hot population count of a single bit
   function automatic logic [7:0] count_bit(input logic value);
     logic [7:0] count;
@@ -240,6 +241,8 @@ module cle_issue_window (
   logic [7:0][6:0] fill_row;
   logic [7:0]      fill_frame;
 
+  // A frame clear would mask entry_keep and entry_fill by frame; the blocker flags of the cleared
+  // entries then drop out through entry_keep as they do for a grant.
   assign entry_keep = entry_valid & ~entry_grant;
 
   // Free entry e takes the lane whose rank equals its own rank among free entries
@@ -370,7 +373,8 @@ module cle_issue_window (
   end
 
   // ASSERTIONS
-  logic [3:0] fill_count;
+  logic [3:0] fill_count;              // checks only
+  logic       blocker_error;           // checks only
 
   always_comb begin
     fill_count = '0;
@@ -379,9 +383,27 @@ module cle_issue_window (
     end
   end
 
+  // Two valid entries are ordered one way exactly when they share a bank
+  always_comb begin
+    blocker_error = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j < e && entry_valid[j] && entry_valid[e]) begin
+          if ((entry_blocker[blocker_index(j, e)] ^ entry_blocker[blocker_index(e, j)]) != (entry_bank[j] == entry_bank[e])) begin
+            blocker_error = 1'b1;
+          end
+        end
+        if (j != e && entry_valid[e] && !entry_valid[j] && entry_blocker[blocker_index(j, e)]) begin
+          blocker_error = 1'b1;
+        end
+      end
+    end
+  end
+
   a_cont_not_blocked: assert property (@(posedge clk) disable iff (!rst_n) !(|(cont_valid & bank_blocked)));
   a_cont_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n) !(|(link_valid & cont_valid & ~cont_grant)));
   a_fill_matches_take: assert property (@(posedge clk) disable iff (!rst_n) fill_count == take_count);
+  a_blocker_order: assert property (@(posedge clk) disable iff (!rst_n) !blocker_error);
   a_frame_entered_once: assert property (@(posedge clk) disable iff (!rst_n) !(|(frame_entered & frame_ended)));
 
 endmodule
