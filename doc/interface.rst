@@ -5,8 +5,8 @@ Ulverston-CLE slice interface
 The slice ``cle_slice`` has three valid/ready links on ``clk``: voxel ingest and the table loader
 on the west edge, and the result link on the east edge. A four-phase register port on its own clock
 ``reg_clk`` sits on the west edge as well. This document gives what is seen at these ports, and it
-is the reference for the top-level testbench. The core's internal rules are in the plan
-(``doc/plan.rst``). B is ceil(``EDGES``/256), the number of result beats per frame, and
+is the reference for the top-level testbench. The core's internal rules are in the Ulverston-CLE slice plan.
+B is ceil(``EDGES``/256), the number of result beats per frame, and
 ``CHAIN_ROWS`` is ceil(``EDGES``/192).
 
 Ports

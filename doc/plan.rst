@@ -10,8 +10,8 @@ We close the block flat in ASAP7 at 900 MHz (``clk``, 1,111 ps) and then add fra
 functional ECO on the routed database.
 
 This document is the specification of the core and its physical plan. What is seen at the ports and
-registers is specified in the interface specification (``doc/interface.rst``), and the review
-findings are kept in ``doc/design_review.rst``.
+registers is specified in the Ulverston-CLE slice interface, and the review findings are kept in the
+Design review record.
 
 Parameters
 ==========
