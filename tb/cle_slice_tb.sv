@@ -226,12 +226,13 @@ module cle_slice_tb;
 
   // MISSES
   string test_name = "workload";
+  string stage = "";                       // step of the run, printed with a miss
   int misses = 0;
 
   function automatic void miss(string text);
     misses++;
     if (misses <= 40)
-      $display("MISS %s cycle %0d: %s", test_name, cycle, text);
+      $display("MISS %s cycle %0d%s: %s", test_name, cycle, (stage == "") ? "" : {" (", stage, ")"}, text);
   endfunction
 
   task automatic finish_run();
@@ -309,7 +310,6 @@ module cle_slice_tb;
   bit               frame_has_alt [MAX_FRAMES];
   bit               frame_cont [MAX_FRAMES];
   int               frame_errors [MAX_FRAMES];
-  int               frame_rows [MAX_FRAMES];
   int               frame_limit [MAX_FRAMES];        // first-beat latency bound, or -1
   int               frame_exact [MAX_FRAMES];        // first-beat latency exactly, or -1
   int               frame_first_accept [MAX_FRAMES];
@@ -350,6 +350,12 @@ module cle_slice_tb;
     staged_frames.push_back(tag);
     frame_limit[tag] = limit;
     frame_exact[tag] = -1;
+    frame_first_accept[tag] = -1;
+    frame_last_accept[tag] = -1;
+    frame_first_valid[tag] = -1;
+    frame_latency[tag] = -1;
+    frame_beats_seen[tag] = 0;
+    frame_done_cycle[tag] = -1;
     return tag;
   endfunction
 
@@ -397,15 +403,8 @@ module cle_slice_tb;
     frame_has_alt[tag] = uncertain_valid && (bits_alt != bits);
     frame_cont[tag] = (longest > 1);
     frame_errors[tag] = errors;
-    frame_rows[tag] = longest;
-    frame_first_accept[tag] = -1;
-    frame_last_accept[tag] = -1;
-    frame_first_valid[tag] = -1;
-    frame_latency[tag] = -1;
-    frame_beats_seen[tag] = 0;
     frame_match[tag] = 1;
     frame_match_alt[tag] = frame_has_alt[tag];
-    frame_done_cycle[tag] = -1;
     expected_order.push_back(tag);
   endfunction
 
@@ -565,6 +564,7 @@ module cle_slice_tb;
   bit           log_accepts = 0;
   int           accept_log [$];
   bit           outputs_judged = 1;
+  bit           core_settled = 0;          // outputs mean nothing before the first core reset acts
 
   function automatic void ingest_accepted(beat_t beat);
     int tag;
@@ -651,6 +651,9 @@ module cle_slice_tb;
     end
     if (!core_held(cycle) && core_rise >= core_fall)
       core_flushed = 0;
+
+    if (core_held(cycle))
+      core_settled = 1;
 
     // reset values
     if (core_held(cycle)) begin
@@ -786,15 +789,15 @@ module cle_slice_tb;
           result_ready = stretch_high && stimulus::chance(70);
         end
       endcase
-      if (outputs_judged && !core_held(cycle) && prev_valid && !prev_ready) begin
+      if (outputs_judged && core_settled && !core_held(cycle) && prev_valid && !prev_ready) begin
         if (result_valid !== 1'b1)
           miss("result_valid fell before its beat was accepted");
         else if (result_data !== prev_data || result_last !== prev_last)
           miss("result_data or result_last changed while result_valid was high and result_ready low");
       end
-      if (outputs_judged && core_fall >= 0 && cycle >= core_fall + 3 && result_valid !== 1'b1 && result_data !== '0)
+      if (outputs_judged && core_settled && result_valid !== 1'b1 && result_data !== '0)
         miss("result_data not 0 while result_valid is low");
-      if (outputs_judged && result_valid === 1'b1) begin
+      if (outputs_judged && core_settled && result_valid === 1'b1) begin
         if (expected_order.size() == 0) begin
           if (!spurious_seen)
             miss("result_valid high with no frame outstanding");
@@ -840,7 +843,7 @@ module cle_slice_tb;
   function automatic bit reg_disturbed(int n);
     if (reg_fall < 0)
       return 0;
-    if (n <= reg_fall)
+    if (n < reg_fall)
       return 0;
     return reg_rise < reg_fall || n <= reg_rise + 3;
   endfunction
@@ -880,6 +883,7 @@ module cle_slice_tb;
 
   task automatic reg_transfer(input bit write, input logic [7:0] addr, input logic [31:0] data,
                               output logic [31:0] rdata, output bit completed);
+    wait (!host_busy);
     host_write = write;
     host_addr = addr;
     host_data = data;
@@ -1085,6 +1089,11 @@ module cle_slice_tb;
     end
     for (int v = 0; v < 1024; v++)
       voxel_rows[v] = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < 256; r++) begin
+        row_loaded[b][r] = 0;
+        table_model[b][r] = '0;
+      end
   endfunction
 
   function automatic int take_overflow(int bank);
@@ -1119,7 +1128,7 @@ module cle_slice_tb;
       chain_pool[bank].push_back(voxel);
   endfunction
 
-  // Picks rows per bank at random; of all voxels, a quarter get one continuation and one in sixteen two.
+  // Picks rows per bank at random. A quarter of the voxels get one continuation and one in sixteen get two.
   function automatic void install_pool(int per_bank, bit with_chains);
     int chosen [$];
     int order [$];
@@ -1257,7 +1266,7 @@ module cle_slice_tb;
     return stimulus::make_row(marker_segment(), marker_segment(), marker_segment(), link_valid, link_row);
   endfunction
 
-  // A chain of marked rows; with beyond set, the last row still links on to one more row.
+  // A chain of marked rows. With beyond set, the last row still links on to one more row.
   function automatic void install_marked_chain(int voxel, int rows, bit beyond);
     int bank;
     int address [$];
@@ -1321,6 +1330,7 @@ module cle_slice_tb;
     first_frame = frames_delivered;
 
     // hashed frames, four banks a beat
+    stage = "hashed frames";
     start_phase();
     repeat (10)
       void'(send_exact(hashed_frame(stimulus::rand_range(16, 64)), 6));
@@ -1328,6 +1338,7 @@ module cle_slice_tb;
     hashed_rate = end_phase();
 
     // cluttered frames
+    stage = "cluttered frames";
     start_phase();
     repeat (8)
       void'(send(cluttered_frame(stimulus::rand_range(32, 64)), -1));
@@ -1335,9 +1346,11 @@ module cle_slice_tb;
     cluttered_rate = end_phase();
 
     // one-beat frames back to back
+    stage = "one-beat frames";
     repeat (48)
       void'(send(single(hashed_beat()), QUEUED_LIMIT));
     wait_frames(2000);
+    stage = "";
     $display("FIGURE traffic_end_ns %0d", int'($realtime));
 
     wait_cycles(8);
@@ -1688,14 +1701,17 @@ module cle_slice_tb;
   // Reads the probe row together with one voxel of every other bank.
   task automatic check_rows(input int probe, input string what);
     int others [$];
-    int tag;
+    string outer;
+    outer = stage;
+    stage = what;
     for (int b = 0; b < BANKS; b++)
       if (b != stimulus::bank_of(probe))
         others.push_back(plain_pool[b][stimulus::rand_range(0, plain_pool[b].size() - 1)]);
-    tag = send(single(padded(probe)), -1);
+    void'(send(single(padded(probe)), -1));
     void'(send(single(stimulus::pack(others[0], others[1], others[2], others[3])), -1));
     void'(send(single(stimulus::pack(others[4], others[5], others[6], probe)), -1));
     wait_frames(500);
+    stage = outer;
   endtask
 
   task automatic run_core_reset();
@@ -1730,15 +1746,19 @@ module cle_slice_tb;
     wait_cycles(4);
     expect_counters("after a core reset");
 
-    // reset in mid-frame; the sender restarts at a frame boundary
+    // reset in mid-frame, the sender restarts at a frame boundary
     foreach (cut_points[k]) begin
       int beats_in;
       beats_in = cut_points[k];
+      stage = $sformatf("core reset %0d beats into a frame", beats_in);
       void'(send(hashed_frame(1), -1));
       void'(send(cluttered_frame(16), -1));
       wait_accepted(1 + beats_in, 400);
       core_reset(RESET_EDGES);
       // every port is used from the first cycle after rst_n rises
+      fork
+        expect_reg(ADDR_ROW_DROPS, 32'h0, "read in the first register cycle after a core reset");
+      join_none
       words_before = load_words_accepted;
       tag = send_exact(single(hashed_beat()), 6);
       queue_row(stimulus::bank_of(pool[0]), pool[0] >> 3, table_model[stimulus::bank_of(pool[0])][pool[0] >> 3]);
@@ -1758,6 +1778,7 @@ module cle_slice_tb;
 
     // reset in mid-readout
     for (int beat = 0; beat < BEATS; beat++) begin
+      stage = $sformatf("core reset after result beat %0d", beat - 1);
       ready_mode = READY_HIGH;
       tag = send(single(hashed_beat()), -1);
       if (beat == 0)
@@ -1766,12 +1787,15 @@ module cle_slice_tb;
         @(tick);
       ready_mode = READY_LOW;
       wait_cycles(3);
+      if (result_valid !== 1'b1)
+        miss("bench: no result beat shown when the mid-readout reset was applied");
       core_reset(RESET_EDGES);
       ready_mode = READY_HIGH;
       wait_cycles(20);
       void'(send(single(hashed_beat()), -1));
       wait_frames(200);
     end
+    stage = "";
     expect_counters("after resets in mid-readout");
 
     // reset in mid-row-load: measure the write's length first
@@ -1787,6 +1811,8 @@ module cle_slice_tb;
       write_gap = 4;
     end
     for (int point = 0; point < 3 + write_gap; point++) begin
+      stage = (point < 4) ? $sformatf("core reset after load word %0d", point)
+                          : $sformatf("core reset %0d cycles after load word 3", point - 3);
       data = stimulus::random_row(3, 0, 0);
       queue_row(bank, row, data);
       if (point < 4) begin
@@ -1798,18 +1824,19 @@ module cle_slice_tb;
       end
       core_reset(RESET_EDGES);
       wait_cycles(2);
-      check_rows(probe, "after a reset in mid-row");
+      check_rows(probe, {stage, ", row read back"});
       if (point == 1) begin
         queue_word(bank, row, 2, data[191:128], 0);
         queue_word(bank, row, 3, data[255:192], 0);
         wait_loads(200);
-        check_rows(probe, "after the rest of an interrupted row");
+        check_rows(probe, {stage, ", rest of the row sent without word 0"});
         expect_counters("after the rest of an interrupted row");
       end
       queue_row(bank, row, data);
       wait_loads(200);
-      check_rows(probe, "after the row was resent");
+      check_rows(probe, {stage, ", row resent"});
     end
+    stage = "";
     expect_counters("after resets in mid-row-load");
 
     // the register port works across a core reset, and waits for its end
@@ -1868,6 +1895,7 @@ module cle_slice_tb;
 
     // a write, reset in each of its cycles
     for (int offset = 0; offset <= length + 1; offset++) begin
+      stage = $sformatf("register-port reset %0d reg_clk cycles into a write", offset);
       old = 32'(model_row_drops & 16'hFFFF);
       written = 32'h0100 + 32'(offset);
       fork
@@ -1884,11 +1912,14 @@ module cle_slice_tb;
                        value, written, offset, old));
       else
         model_row_drops = int'(value);
+      $display("write cut by a register-port reset %0d reg_clk cycles in: %0s", offset,
+               (value === written && written !== old) ? "made" : "not made");
       expect_reg(ADDR_ROW_DROPS, value, "second read after a cut write");
     end
 
     // a read, reset in each of its cycles
     for (int offset = 0; offset <= length + 1; offset++) begin
+      stage = $sformatf("register-port reset %0d reg_clk cycles into a read", offset);
       fork
         reg_transfer(1'b0, ADDR_ID, stimulus::rand32(), ignored, completed);
         begin
@@ -1903,6 +1934,7 @@ module cle_slice_tb;
       expect_reg(ADDR_PARAMS, PARAMS_VALUE, "second read after a cut read");
     end
 
+    stage = "";
     traffic_on = 0;
     wait_frames(2000);
     expect_counters("core traffic beside register-port resets");
@@ -1989,6 +2021,7 @@ module cle_slice_tb;
     // a core reset in each core cycle of a register read
     measure_transfer(length);
     for (int offset = 0; offset <= (length + 1) * 10; offset++) begin
+      stage = $sformatf("core reset %0d clk cycles into a read", offset);
       fork
         reg_transfer(1'b0, ADDR_ID, stimulus::rand32(), value, completed);
         begin
@@ -2004,6 +2037,7 @@ module cle_slice_tb;
     for (int offset = 0; offset <= length + 1; offset++) begin
       logic [31:0] written;
       written = 32'h0200 + 32'(offset);
+      stage = $sformatf("core reset %0d reg_clk cycles into a write", offset);
       traffic_pause = 1;
       wait_frames(1000);
       fork
@@ -2026,6 +2060,7 @@ module cle_slice_tb;
     for (int offset = 0; offset <= length + 1; offset++) begin
       logic [31:0] written;
       written = 32'h0300 + 32'(offset);
+      stage = $sformatf("both resets %0d reg_clk cycles into a write", offset);
       traffic_pause = 1;
       wait_frames(1000);
       fork
@@ -2047,13 +2082,14 @@ module cle_slice_tb;
       model_row_drops = int'(value);
     end
 
+    stage = "";
     traffic_on = 0;
     wait_frames(2000);
     expect_counters("end of the reset matrix");
   endtask
 
   // TABLE ERRORS
-  // Queues explicit rows for a voxel; links of all but the last row are filled in, and the last row may link to itself.
+  // Queues explicit rows for a voxel. Links of all but the last row are filled in, and the last row may link to itself.
   function automatic void install_custom(int voxel, logic [255:0] rows [$], bit last_links_to_itself);
     int bank;
     int address [$];
@@ -2117,6 +2153,7 @@ module cle_slice_tb;
     int expected [$];
     int chained [4];
     int broken [4];
+    int beyond_limit [BANKS];
     int tag;
     logic [255:0] rows [$];
     int_list_t gaps;
@@ -2184,6 +2221,11 @@ module cle_slice_tb;
     rows.push_back(error_row());
     install_custom(cases[$], rows, 0);
     install_error_voxels();
+    // a chain one row beyond the limit in every bank, since each bank counts its own depth
+    for (int b = 0; b < BANKS; b++) begin
+      beyond_limit[b] = free_voxel(b);
+      install_marked_chain(beyond_limit[b], CHAIN_ROWS, 1);
+    end
     // eight rows with errors read in one cycle: continuations in banks 0 to 3, primary rows in banks 4 to 7
     for (int b = 0; b < 4; b++) begin
       chained[b] = free_voxel(b);
@@ -2218,6 +2260,20 @@ module cle_slice_tb;
     end
     wait_frames(1000);
     expect_counters("mixed error cases");
+
+    // over-long chains in every bank, alone and side by side
+    for (int b = 0; b < BANKS; b++) begin
+      void'(send(single(padded(beyond_limit[b])), -1));
+      wait_frames(300);
+    end
+    begin
+      beat_list_t beats;
+      beats.push_back(stimulus::pack(beyond_limit[0], beyond_limit[1], beyond_limit[2], beyond_limit[3]));
+      beats.push_back(stimulus::pack(beyond_limit[4], beyond_limit[5], beyond_limit[6], beyond_limit[7]));
+      void'(send(beats, -1));
+    end
+    wait_frames(300);
+    expect_counters("over-long chains in every bank");
 
     // eight errors in one cycle
     gaps.push_back(0);
