@@ -124,7 +124,11 @@ The port uses a four-phase handshake on ``reg_clk``.
 
 The host may raise the next request once it sees ``reg_ack`` low. With ``clk`` running and the core
 out of reset, ``reg_ack`` rises within 6 ``reg_clk`` edges of the first edge at which ``reg_req`` is
-high. After a write, ``reg_rdata`` has no specified value.
+high.
+
+``reg_rdata`` changes only at the ``reg_clk`` edge at which ``reg_ack`` rises, and it holds its value
+at every other edge. A write does not change it, so after a write it still shows the data of the last
+read. After a register-port reset it is undefined until the next read completes.
 
 Registers
 ---------

@@ -831,6 +831,7 @@ module cle_slice_tb;
   logic req_at_edge = 1'b0;
   bit   prev_ack = 0;
   logic [31:0] prev_rdata = '0;
+  bit   rdata_defined = 0;                 // a read has completed since the last register-port reset
 
   function automatic bit reg_held(int n);
     if (reg_fall < 0)
@@ -863,7 +864,15 @@ module cle_slice_tb;
         miss("reg_ack did not fall at the first edge after reg_req fell");
       if (reg_ack === 1'b1 && prev_ack && host_reading && reg_rdata !== prev_rdata)
         miss("reg_rdata changed while reg_ack was high on a read");
+      if (reg_rdata !== prev_rdata && !(reg_ack === 1'b1 && !prev_ack))
+        miss("reg_rdata changed at a reg_clk edge at which reg_ack did not rise");
+      else if (reg_rdata !== prev_rdata && !host_reading && rdata_defined)
+        miss("reg_rdata changed at the acknowledge of a write");
     end
+    if (reg_disturbed(reg_cycle))
+      rdata_defined = 0;
+    else if (reg_ack === 1'b1 && !prev_ack && host_reading)
+      rdata_defined = 1;
     prev_ack = (reg_ack === 1'b1);
     prev_rdata = reg_rdata;
   end
@@ -1392,6 +1401,10 @@ module cle_slice_tb;
   task automatic run_back_to_back();
     int tag;
     int isolated_worst;
+    int lane_banks [4][4];                 // bank of each lane, window-full frames
+    int beat_counts [4];
+    int accept_spans [4];                  // cycles from first to last beat accepted
+    int latencies [4];
     watchdog_cycles = 20000;
     power_on();
     install_pool(16, 0);
@@ -1460,6 +1473,40 @@ module cle_slice_tb;
       endcase
     end
     wait_frames(1000);
+
+    // window full: every voxel in one or two banks
+    // Figures from the reference model, each frame alone from idle on a table without links, run in model/ as
+    //   python3 -c 'import cle_model as m
+    //   v = lambda b, r: r << 3 | b ^ r & 7 ^ r >> 3 & 7
+    //   for banks, n in ((5555, 4), (5656, 4), (5656, 6), (5666, 4)):
+    //       r = m.run_slice(m.Slice(), [[tuple(v(int(str(banks)[l]), 4 * k + l) for l in range(4)) for k in range(n)]])
+    //       print(banks, n, r["last_accept"][0] - r["first_accept"][0], r["first_beat"][0] - r["last_accept"][0])'
+    lane_banks = '{'{5, 5, 5, 5}, '{5, 6, 5, 6}, '{5, 6, 5, 6}, '{5, 6, 6, 6}};
+    beat_counts = '{4, 4, 6, 4};
+    accept_spans = '{3, 3, 6, 3};
+    latencies = '{18, 10, 11, 14};
+    for (int k = 0; k < 4; k++) begin
+      beat_list_t beats;
+      stage = $sformatf("window full, lane banks %0d%0d%0d%0d, %0d beats", lane_banks[k][0], lane_banks[k][1],
+                        lane_banks[k][2], lane_banks[k][3], beat_counts[k]);
+      for (int b = 0; b < beat_counts[k]; b++) begin
+        int voxels [4];
+        for (int lane = 0; lane < 4; lane++) begin
+          voxels[lane] = stimulus::voxel_at(lane_banks[k][lane], 4 * b + lane);
+          queue_row(lane_banks[k][lane], voxels[lane] >> 3, stimulus::random_row(stimulus::rand_range(1, 3), 0, 0));
+        end
+        beats.push_back(stimulus::pack(voxels[0], voxels[1], voxels[2], voxels[3]));
+      end
+      wait_loads(1000);
+      wait_cycles(8);
+      tag = add_frame(beats, no_gaps, -1);
+      frame_exact[tag] = latencies[k];
+      wait_frames(300);
+      if (frame_last_accept[tag] - frame_first_accept[tag] != accept_spans[k])
+        miss($sformatf("last beat accepted %0d cycles after the first, specified %0d",
+                       frame_last_accept[tag] - frame_first_accept[tag], accept_spans[k]));
+    end
+    stage = "";
 
     expect_counters("end of one-beat frames");
     $display("FIGURE first_beat_latency_cycles %0d", worst_latency);
