@@ -98,7 +98,7 @@ First review
      - ``EDGES`` in steps of 64 gave fractional readout beats.
      - minor
      - ceil(``EDGES``/256) beats with a zero tail.
-     - bench at the chosen ``EDGES``, model report at 768, 1,024 and 1,280
+     - bench at the chosen ``EDGES``, model report at 768, 832, 1,024 and 1,280
    * - R13
      - Scan shift drives ``ce_in`` and ``we_in`` from the issue registers and writes the SRAMs.
      - minor

@@ -69,7 +69,7 @@ the result link. It is high again from the second cycle after that frame's last 
 accepted.
 With ``result_ready`` high and hashed frames (four distinct banks in every beat, no continuation
 rows), ingest takes a beat in every cycle when frames are at least B+6 beats long (10 beats at
-1,024 edges).
+832 edges).
 
 A frame with no occupied voxel cannot be sent, because the beat has no lane-valid field. This is an
 open interface question for the integrator (see the last section).
@@ -90,7 +90,7 @@ beat 0 can be shown in the next cycle. ``result_data`` is 0 while ``result_valid
 With ``result_ready`` high, beat 0 is shown in the 6th cycle after the cycle in which the frame's last
 beat was accepted, when the frame has no bank conflict and no continuation row and the result link is
 idle. A frame that waits for the previous frame's beats is shown at most 5+B cycles after its last
-beat (9 cycles at 1,024 edges). A frame behind a frame with continuation rows waits for that frame.
+beat (9 cycles at 832 edges). A frame behind a frame with continuation rows waits for that frame.
 
 Table loader
 ------------
@@ -141,7 +141,7 @@ index    name              type  contents
 =======  ================  ====  =============================================================
 0x00     ``ID``            RO    ``32'h434C_4501``
 0x01     ``PARAMS``        RO    [15:0] ``EDGES``, [19:16] B, [23:20] ``CHAIN_ROWS``, others 0
-                                 (``32'h0064_0400`` at 1,024 edges)
+                                 (``32'h0054_0340`` at 832 edges)
 0x02     ``STATUS``        RO    [0] buffer 0 holds a frame, [1] buffer 1 holds a frame,
                                  [2] a complete row waits for its SRAM write,
                                  [3] a voxel waits in the issue window, others 0

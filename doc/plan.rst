@@ -16,16 +16,16 @@ Design review record.
 Parameters
 ==========
 
-The sizing parameter is ``EDGES`` (default 1,024, legal 768 to 1,280 in steps of 64). The other
-sizes follow from it.
+The sizing parameter is ``EDGES`` (legal 768 to 1,280 in steps of 64). The first synthesis set it to
+832, the size nearest 50,000 placed cells (run r02 in ``runs/``). The other sizes follow from it.
 
-===============  ======================  ======  =======  =======
-name             value                   768     1,024    1,280
-===============  ======================  ======  =======  =======
-``GROUPS``       ``EDGES``/64            12      16       20
-``BEATS`` (B)    ceil(``EDGES``/256)     3       4        5
-``CHAIN_ROWS``   ceil(``EDGES``/192)     4       6        7
-===============  ======================  ======  =======  =======
+===============  ======================  ======  =====  =======  =======
+name             value                   768     832    1,024    1,280
+===============  ======================  ======  =====  =======  =======
+``GROUPS``       ``EDGES``/64            12      13     16       20
+``BEATS`` (B)    ceil(``EDGES``/256)     3       4      4        5
+``CHAIN_ROWS``   ceil(``EDGES``/192)     4       5      6        7
+===============  ======================  ======  =====  =======  =======
 
 Table format and hash
 =====================
@@ -299,11 +299,11 @@ last beat accepted in cycle c and let frames have L beats. Its beats are shown i
 c+5+B, its CLEAR cycle is c+6+B, and ``ingest_ready`` can be high for frame f+2 from c+7+B. At the
 full rate frame f+2 starts in c+L+1. The full rate therefore needs
 
-    L >= B + 6 beats (9, 10 and 11 beats at 768, 1,024 and 1,280 edges).
+    L >= B + 6 beats (9, 10, 10 and 11 beats at 768, 832, 1,024 and 1,280 edges).
 
 Frame f+1 starts its readout at c+L+6 or later, after frame f's readout ends at c+5+B, so it does
 not add a wait. Below that length two frames take L+B+6 cycles in steady state, or 8L/(L+B+6)
-voxels per cycle. Four-beat frames give 2.29 voxels per cycle at 1,024 edges.
+voxels per cycle. Four-beat frames give 2.29 voxels per cycle at 832 and 1,024 edges.
 
 Reference model figures
 =======================
@@ -331,27 +331,27 @@ The workloads use fixed seeds:
 - hashed frames of fixed length L = 1 to B+9, for the shortest length at 4.0 voxels per cycle;
 - a table-error frame with an over-long chain and a row with two bad group indices.
 
-=====================================================  =======  =====  =====  =====
-figure                                                 limit    768    1,024  1,280
-=====================================================  =======  =====  =====  =====
-hashed frames, voxels per cycle                        >= 4.0   4.000  4.000  4.000
-hashed frames, ``result_ready`` high half the time              4.000  4.000  4.000
-cluttered frames, voxels per cycle                     >= 3.0   3.603  3.603  3.603
-cluttered frames with loader writes, voxels per cycle           3.592  3.592  3.592
-continuation after its parent, cycles                  <= 6     4      4      4
-first beat, hashed frames, cycles                      <= 10    6      6      6
-first beat, isolated one-beat frames (R1)              <= 10    6      6      6
-first beat, end beat after an idle gap (R1)            <= 10    6      6      6
-first beat, back-to-back one-beat frames (R4)          <= 10    8      9      10
-first beat, back-to-back padded frames (R11)           <= 10    8      9      10
-first beat of a frame behind a full chain (R3)                  20     29     34
-16 frames of 4 beats from reset, voxels per cycle               2.586  2.415  2.246
-4-beat frames in steady state, voxels per cycle                 2.462  2.286  2.133
-shortest frame at 4.0 voxels per cycle, beats          B+6      9      10     11
-``TABLE_ERRORS`` after the table-error frames                   2      2      2
-=====================================================  =======  =====  =====  =====
+=====================================================  =======  =====  =====  =====  =====
+figure                                                 limit    768    832    1,024  1,280
+=====================================================  =======  =====  =====  =====  =====
+hashed frames, voxels per cycle                        >= 4.0   4.000  4.000  4.000  4.000
+hashed frames, ``result_ready`` high half the time              4.000  4.000  4.000  4.000
+cluttered frames, voxels per cycle                     >= 3.0   3.603  3.603  3.603  3.603
+cluttered frames with loader writes, voxels per cycle           3.592  3.592  3.592  3.592
+continuation after its parent, cycles                  <= 6     4      4      4      4
+first beat, hashed frames, cycles                      <= 10    6      6      6      6
+first beat, isolated one-beat frames (R1)              <= 10    6      6      6      6
+first beat, end beat after an idle gap (R1)            <= 10    6      6      6      6
+first beat, back-to-back one-beat frames (R4)          <= 10    8      9      9      10
+first beat, back-to-back padded frames (R11)           <= 10    8      9      9      10
+first beat of a frame behind a full chain (R3)                  20     25     29     34
+16 frames of 4 beats from reset, voxels per cycle               2.586  2.415  2.415  2.246
+4-beat frames in steady state, voxels per cycle                 2.462  2.286  2.286  2.133
+shortest frame at 4.0 voxels per cycle, beats          B+6      9      10     10     11
+``TABLE_ERRORS`` after the table-error frames                   2      2      2      2
+=====================================================  =======  =====  =====  =====  =====
 
-Every target is met at all three sizes, and every frame's result equals the OR of its voxels'
+Every target is met at all four sizes, and every frame's result equals the OR of its voxels'
 rows. The cluttered rate does not depend on ``EDGES``, because the workload is long enough that
 readout never waits. The model also writes the issue window's traces for its unit bench
 (``python3 model/cle_model.py --traces tests/cases``).
@@ -520,8 +520,9 @@ total                                                         about 54,000
 ============================================================  ========================
 
 Only the scatter scales with ``EDGES``, at about 30,000 cells per 1,024 edges, so 768 edges give
-about 46,000 cells and 1,280 about 62,000. These are estimates, replaced after the first synthesis,
-which also sets ``EDGES`` nearest to 50,000 placed cells. Vt is LVT first, with SLVT kept under 28%
+about 46,000 cells and 1,280 about 62,000. These were the planning estimates. The first synthesis
+gave 57,917 cells at 1,024 edges and 48,691 at 832, about 50,600 once placed, so ``EDGES`` is 832
+(run r02). Vt is LVT first, with SLVT kept under 28%
 of cells.
 
 Frame abort ECO
@@ -577,7 +578,7 @@ R8     bench runs
 R9     bench run
 R10    abort revision bench run
 R11    bench run, model run
-R12    bench run at the chosen ``EDGES``, model run at 768, 1,024 and 1,280
+R12    bench run at the chosen ``EDGES``, model run at 768, 832, 1,024 and 1,280
 R13    own scan shift simulation
 R14    none (open interface question)
 R15    flow run (global route congestion)

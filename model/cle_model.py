@@ -22,7 +22,7 @@ def check(condition, message):
 # PARAMETERS AND HASH
 
 class Params:
-    def __init__(self, edges=1024):
+    def __init__(self, edges=832):
         check(edges in LEGAL_EDGES, f"EDGES={edges} is not legal")
         self.edges = edges
         self.groups = edges // 64
@@ -414,7 +414,7 @@ class Readout:
 # SLICE CORE
 
 class Slice:
-    def __init__(self, edges=1024, table=None):
+    def __init__(self, edges=832, table=None):
         self.params = Params(edges)
         self.table = table if table is not None else [[0] * 256 for _ in range(BANKS)]
         self.ingest = Ingest()
@@ -606,7 +606,7 @@ def main():
     parser.add_argument("--report", action="store_true")
     parser.add_argument("--traces", metavar="DIR")
     parser.add_argument("--dump", choices=["hashed", "cluttered"])
-    parser.add_argument("--edges", type=int, nargs="*", default=[768, 1024, 1280])
+    parser.add_argument("--edges", type=int, nargs="*", default=[768, 832, 1024, 1280])
     args = parser.parse_args()
     if not (args.report or args.traces or args.dump):
         parser.error("give --report, --traces DIR or --dump WORKLOAD")

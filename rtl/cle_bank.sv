@@ -1,6 +1,6 @@
 // One table bank: issue register, SRAM, read register and row decode.
 module cle_bank #(
-  parameter int EDGES = 1024
+  parameter int EDGES = 832
 ) (
   input  logic              clk,
   input  logic              rst_n,

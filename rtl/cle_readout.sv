@@ -1,6 +1,6 @@
 // Result readout: serves complete frames in order as beats taken straight from the accumulators.
 module cle_readout #(
-  parameter int EDGES = 1024
+  parameter int EDGES = 832
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,6 +1,6 @@
 // Register port: four-phase reg_clk front end, bridge into clk, core registers and counters.
 module cle_register_port #(
-  parameter int EDGES = 1024
+  parameter int EDGES = 832
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

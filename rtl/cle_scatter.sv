@@ -1,6 +1,6 @@
 // Segment crossbar and the two frame accumulator buffers, laid out in 64 bit slices.
 module cle_scatter #(
-  parameter int EDGES = 1024
+  parameter int EDGES = 832
 ) (
   input  logic                  clk,
   input  logic                  scan_enable,

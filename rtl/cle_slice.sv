@@ -1,6 +1,6 @@
 // Collision-bitmap lookup slice: ingest, issue window, eight table banks, loader, scatter and readout.
 module cle_slice #(
-  parameter int EDGES = 1024
+  parameter int EDGES = 832
 ) (
   input  logic         clk,
   input  logic         rst_n,

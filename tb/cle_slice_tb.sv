@@ -4,7 +4,7 @@ module cle_slice_tb;
   timeprecision 1ps;
 
   // SIZES AND LIMITS
-  localparam int EDGES = 1024;
+  localparam int EDGES = 832;
   localparam int GROUPS = EDGES / 64;
   localparam int BEATS = (EDGES + 255) / 256;
   localparam int CHAIN_ROWS = (EDGES + 191) / 192;
@@ -305,8 +305,9 @@ module cle_slice_tb;
     int          frame;
   } beat_t;
 
-  logic [EDGES-1:0] frame_expect [MAX_FRAMES];
-  logic [EDGES-1:0] frame_expect_alt [MAX_FRAMES];
+  // Padded to whole beats, because the last beat's tail past EDGES must read 0.
+  logic [256*BEATS-1:0] frame_expect [MAX_FRAMES];
+  logic [256*BEATS-1:0] frame_expect_alt [MAX_FRAMES];
   bit               frame_has_alt [MAX_FRAMES];
   bit               frame_cont [MAX_FRAMES];
   int               frame_errors [MAX_FRAMES];
@@ -398,8 +399,8 @@ module cle_slice_tb;
       end
       ingest_queue.push_back(beat);
     end
-    frame_expect[tag] = bits;
-    frame_expect_alt[tag] = bits_alt;
+    frame_expect[tag] = (256*BEATS)'(bits);
+    frame_expect_alt[tag] = (256*BEATS)'(bits_alt);
     frame_has_alt[tag] = uncertain_valid && (bits_alt != bits);
     frame_cont[tag] = (longest > 1);
     frame_errors[tag] = errors;

@@ -1,0 +1,51 @@
+export DESIGN_NAME = cle_slice
+export DESIGN_NICKNAME = cle_slice
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_DIR)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/cle_slice.sdc
+export CLE_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# LIBRARIES AND CORNERS
+# The SRAM has one typical Liberty view, so it stands in at both corners.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# core 558.90 x 111.78 um at EDGES 832: (6,063 um2 of cells at synthesis + 319 um2 of scan flops + 8 x 2,793 um2 of SRAM) / 0.46 = 62,450 um2 at 5:1
+export CORE_AREA = 2.16 2.16 561.06 113.94
+export DIE_AREA = 0 0 563.22 116.10
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 20
