@@ -1,0 +1,63 @@
+# Physical flow: ORFS driven from the repository root, outputs under build/flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cle_slice/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/cle_slice/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/cle_slice/$(FLOW_VARIANT)
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and the
+# clock gate instantiated by cle_clock_gate (ICGx2) must stay usable.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICG*DC_* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_ARGS)
+
+# ORFS tracks its own inputs only: a stage whose hook scripts changed is removed, so it runs again
+FLOORPLAN_SCRIPTS := flow/config.mk flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/power_grid.tcl
+PLACE_SCRIPTS := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+define drop_if_stale
+	@if [ -f $(2) ] && [ -n "$$(find $(1) -newer $(2))" ]; then \
+		echo "$(notdir $(2)) is older than its scripts"; rm -f $(2); fi
+endef
+
+.PHONY: synth floorplan place groute check-placed early flow-elapsed picture
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(call drop_if_stale,$(FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/2_1_floorplan.odb)
+	$(ORFS) floorplan
+
+place: floorplan
+	$(call drop_if_stale,$(PLACE_SCRIPTS),$(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(ORFS) place
+
+# Global route once on the placed design, in a scratch folder, for congestion only
+groute: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/groute.tcl RUN_LOG_NAME_STEM=groute_scratch
+
+check-placed: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+early: place
+	$(SIGNOFF) run signoff/cle_slice.toml --early $(PLACED_ODB) --out build/signoff_early
+
+flow-elapsed:
+	$(ORFS) elapsed
+
+# Placed layout picture, coloured by unit (runs/placed.png is made by this target)
+picture: place
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_DEF=$(FLOW_RESULTS)/3_place.def openroad -no_splash -exit flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/placed.png

@@ -1,0 +1,18 @@
+==========
+Run table
+==========
+
+Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow
+corner with 5% derates and 30 ps uncertainty, as the flow's own report gives them (ideal clocks,
+estimated parasitics). Hold is at the fast corner, before the clock tree. Overflow is the global
+router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
+The layout picture of r03 is ``placed.png`` (``make picture``).
+
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
+run     EDGES        RTL commit    stage                 WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC    cell area
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
+r01a    1,024        6cfe84b       detailed placement    -2,008      -10.5       -12.4        not run     n/a    8,411 um2
+r01b    1,024        6cfe84b       detailed placement    -157        -82.7       -12.5        see r01     n/a    not recorded
+r02     768-1,024    6cfe84b       synthesis only        n/a         n/a         n/a          n/a         n/a    see r02
+r03     832          02aa494       detailed placement    -3.1        -0.003      -12.6        not run     n/a    7,233 um2
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
