@@ -146,7 +146,8 @@ Second review
      - fixed
      - No flop has an asynchronous reset. Every reset is synchronized for assertion and release and
        acts at clock edges, so SRAM inputs change only after an edge.
-     - ``tb: core_reset`` (other rows unchanged), ``tb: reset_matrix``, sign-off crossings check
+     - ``tb: core_reset`` (other rows unchanged), ``tb: reset_matrix``; sign-off crossings check
+       (not run yet)
    * - S2
      - The write claims the bank in t-2 while no link is there. Links from back-to-back rows arrive
        in t-1 and t, and the second overwrites the first.

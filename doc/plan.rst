@@ -233,7 +233,10 @@ acknowledge with two-flop synchronizers. Address, write data and direction are h
 registers without reset, so no reset can change them under the core's capture. The bridge's
 ``clk`` half is reset by ``reg_rst_n`` brought into ``clk`` (u_bridge_reset), not by ``rst_n``. An
 access is made in the ``clk`` cycle in which the synchronized request is high, the acknowledge is
-low and the core is out of reset. Read data is held in a core register until the acknowledge falls.
+low, the core is out of reset and the bridge half is out of reset. The last term is needed because
+the bridge reset clears the acknowledge while the synchronized request can still be high, and the
+same request would otherwise be served again after release. Read data is held in a core register
+until the acknowledge falls.
 The protocol, the registers and the counter rules are in the interface specification.
 
 Resets
@@ -371,7 +374,14 @@ the column's slice pitch. We estimate 7,500 um2 of cells (about 54,000 cells at 
 - height sqrt(64,900 / 5) = 114 um and width 570 um;
 - a channel of 114 - 84 = 30 um above the macros.
 
-The estimate is replaced by the synthesized area at RTL freeze, and the outline is fixed then.
+The first synthesis at ``EDGES`` = 832 gave 6,063 um2 of cells, and the scan swap adds about
+319 um2 (4,370 flops). The outline that the flow uses follows from that (run r03):
+
+- core area (6,063 + 319 + 22,344) / 0.46 = 62,450 um2;
+- height 111.78 um (414 rows of 0.27 um) and width 558.90 um, 5.00:1;
+- a channel of 111.78 - 84 = 27.8 um above the macros.
+
+The outline is fixed at RTL freeze from the synthesized area of the frozen netlist.
 
 Zones
 -----
