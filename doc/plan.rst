@@ -237,6 +237,10 @@ low, the core is out of reset and the bridge half is out of reset. The last term
 the bridge reset clears the acknowledge while the synchronized request can still be high, and the
 same request would otherwise be served again after release. Read data is held in a core register
 until the acknowledge falls.
+Each bank registers its table-error flag before it travels to the error counter, because the
+register port sits at the west end of the strip and bank 7 at the east end. A scratch global
+route of run r03's placement showed that path 181 ps short unregistered. An error then reaches its counter 3 cycles
+after the row read, the latest that the interface specification allows.
 The protocol, the registers and the counter rules are in the interface specification.
 
 Resets
@@ -449,8 +453,12 @@ Layers and power
 
 Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps that tie the rails up, and a mesh on M8
 and M9. The supply sources for the IR-drop analysis sit on the M9 straps under the bump sites, at an
-assumed pitch of 40 um per rail until the column's bump map is known. The block is flat, so the
-whole 2% static IR-drop limit per rail is its own, with each bank taken at 5 mW.
+assumed pitch of 40 um per rail until the column's bump map is known. Each rail's bumps lie on a
+40 um square grid, and the VSS grid is offset from the VDD grid by half a pitch in both directions.
+We take a bump as a 16 um pad that contacts the M9 strap of its rail below it, so each bump feeds
+the strap at three points over the pad's width. ``flow/bump_sources.tcl`` snaps each site to its
+rail's nearest strap and writes the points for sign-off (``make power-sources``). The block is flat,
+so the whole 2% static IR-drop limit per rail is its own, with each bank taken at 5 mW.
 
 Clocking
 ========

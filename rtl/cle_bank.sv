@@ -145,7 +145,14 @@ module cle_bank #(
   assign link_pending = link_valid;
 
   // STATUS
-  assign row_error = read_valid & ((|group_error) | (link_marked & ~link_followable));
+  // The error flag is registered at the bank, because the register port sits at the far end of the strip.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_error <= 1'b0;
+    end else begin
+      row_error <= read_valid & ((|group_error) | (link_marked & ~link_followable));
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : gen_busy
     assign bank_busy[p] = (issue_read & (issue_frame == 1'(p))) | (sram_valid & (sram_frame == 1'(p))) | (link_valid & (read_frame == 1'(p)));
