@@ -47,15 +47,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # MODE
+# scan_enable keeps its mode's value for the whole mode, so sign-off holds it constant. The flow
+# leaves it free, so that repair buffers its net (OpenROAD skips a net under case analysis) and the
+# shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # scan_enable stays at its mode's value for the whole mode, so it is held constant and never timed
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [require_ports scan_enable]
-} else {
-    # The flow leaves scan_enable free, so that repair buffers its net (OpenROAD skips a net under
-    # case analysis) and the shift paths get hold repair. It changes only with idle cycles around
-    # it, so its tree is given two core periods instead of competing with functional paths.
-    set_multicycle_path 2 -setup -from [require_ports scan_enable]
-    set_multicycle_path 1 -hold -from [require_ports scan_enable]
 }
 
 # PORT BUDGETS
@@ -104,11 +100,17 @@ port_budget $register_edge $register_budget \
 
 # scan
 port_budget $core_edge [expr {0.4 * $core_period}] \
-    [require_ports scan_enable scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] scan_in\[4\] scan_in\[5\] scan_in\[6\] scan_in\[7\]] \
+    [require_ports scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] scan_in\[4\] scan_in\[5\] scan_in\[6\] scan_in\[7\]] \
     [require_ports scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] scan_out\[5\] scan_out\[6\] scan_out\[7\]]
 port_budget $register_edge [expr {0.4 * $register_period}] \
     [require_ports scan_in\[8\]] \
     [require_ports scan_out\[8\]]
+
+# Sign-off holds scan_enable in func and times it at 10 ns in shift. The flow, which leaves it free,
+# gives it the whole core period without an outside delay, still far tighter than shift mode.
+# With the tester's 40% it would set the flow's worst paths into the clock gates' test pins.
+set scan_enable_budget [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.4 * $core_period : 0}]
+port_budget $core_edge $scan_enable_budget [require_ports scan_enable] {}
 
 # RESETS
 # rst_n and reg_rst_n are asserted asynchronously and reach only the reset synchronizers,

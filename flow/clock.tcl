@@ -9,6 +9,7 @@ if {[info level] > 0} {
 # constraints are read again with the tree marked as built before timing is repaired.
 set ::clock_tree_built 1
 source $::env(CLE_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -46,6 +46,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_setup.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

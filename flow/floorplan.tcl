@@ -23,8 +23,8 @@ set column_width 15.12                 ;# shared logic column between the pin fa
 set pair_width [expr {2 * $sram_width + $column_width}]
 
 # ZONES
-set west_width 50.76
-set east_width 60.48
+set west_width 45.36
+set east_width 54.00
 set west_ux [expr {$core_lx + $west_width}]
 set pair_ab_lx $west_ux
 set pair_ab_ux [expr {$pair_ab_lx + 2 * $pair_width}]

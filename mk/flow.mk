@@ -7,8 +7,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cle_slice/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/cle_slice/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/cle_slice/$(FLOW_VARIANT)
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+VERILOG_SOURCES := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and the
 # clock gate instantiated by cle_clock_gate (ICGx2) must stay usable.
@@ -26,23 +28,60 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOORPLAN_SCRIPTS := flow/config.mk flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_SCRIPTS := flow/clock_setup.tcl flow/clock.tcl
+FINISH_SCRIPTS := flow/final_report.tcl
 define drop_if_stale
 	@if [ -f $(2) ] && [ -n "$$(find $(1) -newer $(2))" ]; then \
 		echo "$(notdir $(2)) is older than its scripts"; rm -f $(2); fi
 endef
 
-.PHONY: synth floorplan place groute check-placed early flow-elapsed picture
+.PHONY: synth-sdc synth floorplan place cts grt route eco finish groute check-placed early flow-elapsed picture routed-picture power-sources
 
-synth:
+# Yosys reads only the clock period from the SDC. An SDC edit that keeps the period renews the
+# SDC copy and the stages after Yosys, without running Yosys again.
+synth-sdc:
+	@if [ -f $(SYNTH_NETLIST) ] && [ "$$(cat $(FLOW_RESULTS)/clock_period.txt 2>/dev/null)" = "$$(sed -n 's/^export ABC_CLOCK_PERIOD_IN_PS = //p' flow/config.mk)" ] \
+	    && ! cmp -s flow/cle_slice.sdc $(FLOW_RESULTS)/1_2_yosys.sdc \
+	    && [ -z "$$(find $(VERILOG_SOURCES) -newer $(SYNTH_NETLIST))" ]; then \
+		echo "SDC changed, clock period kept: Yosys output reused"; \
+		touch $(FLOW_RESULTS)/clock_period.txt; \
+		touch $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil; \
+		touch $(SYNTH_NETLIST); \
+		cp flow/cle_slice.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+synth: synth-sdc
 	$(ORFS) synth
 
-floorplan:
+floorplan: synth-sdc
 	$(call drop_if_stale,$(FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/2_1_floorplan.odb)
 	$(ORFS) floorplan
 
 place: floorplan
 	$(call drop_if_stale,$(PLACE_SCRIPTS),$(FLOW_RESULTS)/3_3_place_gp.odb)
 	$(ORFS) place
+
+cts: place
+	$(call drop_if_stale,$(CTS_SCRIPTS),$(FLOW_RESULTS)/4_1_cts.odb)
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+# The ECO reads the routed database and its result replaces 5_route.odb, which the finish reads
+eco: route
+	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ -n "$$(find flow/eco.tcl $(FLOW_RESULTS)/5_3_fillcell.odb -newer $(FLOW_RESULTS)/5_4_eco.odb)" ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
+
+finish: eco
+	$(call drop_if_stale,$(FINISH_SCRIPTS),$(FLOW_WORK)/logs/asap7/cle_slice/$(FLOW_VARIANT)/6_report.log)
+	$(ORFS) finish
 
 # Global route once on the placed design, in a scratch folder, for congestion only
 groute: place
@@ -61,3 +100,12 @@ flow-elapsed:
 picture: place
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_DEF=$(FLOW_RESULTS)/3_place.def openroad -no_splash -exit flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/placed.png
+
+# Routed layout picture (runs/routed.png is made by this target)
+routed-picture: finish
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_DEF=$(FLOW_RESULTS)/6_final_picture.def openroad -no_splash -exit flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_RESULTS)/6_final_picture.def $(FLOW_RESULTS)/routed.png
+
+# IR-drop feed points under the bump sites (signoff/cle_slice.power.toml is made by this target)
+power-sources: floorplan
+	BUMP_ODB=$(FLOORPLAN_ODB) BUMP_TOML=signoff/cle_slice.power.toml openroad -no_splash -exit flow/bump_sources.tcl

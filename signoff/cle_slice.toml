@@ -1,4 +1,4 @@
-include = "signoff/cle_slice.limits.toml"
+include = ["signoff/cle_slice.limits.toml", "signoff/cle_slice.power.toml"]
 design = "design.json"
 
 [files]

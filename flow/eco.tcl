@@ -1,0 +1,85 @@
+# Timing ECO on the routed database: repair from extracted parasitics, then reroute only the nets
+# whose pins changed or moved. Run by make eco; it reads 5_3_fillcell.odb and writes 5_4_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(CLE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc report_slack {title} {
+    puts "\n$title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    puts "setup endpoints failing: [sta::endpoint_violation_count max]"
+    puts "hold endpoints failing: [sta::endpoint_violation_count min]"
+}
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "Routed, extracted"
+
+# CELLS BEFORE
+proc cell_state {} {
+    global block
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+remove_fillers
+set before [cell_state]
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -hold_margin 10 -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires and is routed again
+set after [cell_state]
+set touched [dict create]
+foreach name [dict keys $after] {
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $after] cells, [expr {[dict size $after] - [dict size $before] + $removed}] added, $removed removed, [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "After the ECO, extracted"
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
