@@ -8,7 +8,7 @@ CONFIG := signoff/cle_slice.toml
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test signoff-function signoff-early signoff ci
+.PHONY: help test signoff-function signoff-early checks signoff ci
 
 help:
 	@echo "make test              model report, issue-window unit bench, top-level bench"
@@ -16,6 +16,9 @@ help:
 	@echo "make place             synthesis, scan, floorplan and placement"
 	@echo "make check-placed      floorplan and scan targets on the placed design"
 	@echo "make signoff-early     signoff --early on the placed design"
+	@echo "make finish            the flow to the routed, filled database and GDS"
+	@echo "make checks            the project's own checks on the final netlist and database"
+	@echo "make signoff           everything from a clean checkout to GDS, the own checks and signoff"
 	@echo "make ci                what CI runs"
 
 # TESTS
@@ -26,5 +29,22 @@ signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 signoff-early: early
+
+# The own checks measure what the command does not: scan shift, four-state reset, Vt share,
+# utilization, clock skew and insertion delay. Each runs even when another has failed.
+OWN_CHECKS := check-scan check-xprop check-vt check-utilization check-clock
+
+checks: finish
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+signoff: finish
+	$(MAKE) --no-print-directory routed-picture
+	@$(MAKE) --no-print-directory checks; checks=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; verdict=$$?; \
+	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ]
 
 ci: signoff-function test place check-placed signoff-early

@@ -32,7 +32,7 @@ readout through the AND-OR beat mux and three repeaters to the east edge:
                        -445.00  636.00   output external delay
                                          -3.09   slack (VIOLATED)
 
-That is within the issue's bound of -55 ps for placement. The hold figure is before the clock tree
+That is within the -55 ps that the first milestone allowed after placement. The hold figure is before the clock tree
 and hold repair. The project's placement checks pass (``make check-placed``: utilization 46.5%,
 5.00:1, macros on the south edge in R0 and MY, pins by side, result pins in slice order, nine chains
 of 541 or 540 flops and one of 46, no synchronizer in a chain). The early sign-off run
