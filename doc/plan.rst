@@ -471,6 +471,15 @@ global skew and for under 350 ps of insertion delay. The SRAM clock pins are clo
 ahead of their bank's flops, which eases hold at the SRAM inputs and adds setup time after the
 218 ps read.
 
+The tree of run r04 is the tree builder's own (OpenROAD's clock_tree_synthesis with BUFx12 and
+clock wires estimated on M5), not yet the planned trunk. It misses these aims by a wide margin.
+After the tree, with estimated parasitics, ``make check-clock`` measured 473 to 631 ps of insertion
+and 158 ps of skew over the ``clk`` flops at SS (324 to 442 ps and 118 ps at FF), and the port
+registers 119 ps apart. The SRAM clock pins arrived 4.5 ps before the mean of the flops, not 50 ps.
+The root sits in the middle of the strip, 166 ps of repeaters away from the ``clk`` pin, and the
+register port's flops at the west end are the latest. The tree builder's level balancing changed
+none of these figures in a scratch run.
+
 ``reg_clk`` (10 ns) is local to the west zone and is asynchronous to ``clk``. In scan shift both
 clocks run at 10 ns. Scan replaces every flop except the synchronizer and reset-synchronizer flops.
 The eight ``clk`` chains are balanced within one flop and stitched by location, chain 8 covers the

@@ -11,31 +11,34 @@ Placed layout of run r03 (commit 02aa494): the eight SRAMs on the south edge in 
 scatter in the middle, ingest and window in the north-west channel (green and cyan), the load path
 (purple) and register port (brown) in the west, result pins on the east edge.
 
-The block is **not signed off**. This revision carries the full-size RTL, its testbench and
-reference model, the constraints and the flow through placement. Routing, GDS and the full sign-off
-run are not done yet.
+The block is **not signed off**. The RTL, its testbench and reference model, the constraints and
+the flow to GDS are in place, and run r04 took the design through the clock tree and global
+routing. Its clock tree misses the plan's skew and insertion aims, global routing left overflow on
+the horizontal layers, and no routed database has been through the full `signoff` run yet.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the run and commit named. The bench figures are from `signoff run --only
-design,bench` and `make bench` on commit 02aa494; placement figures are the flow's own estimates with
-ideal clocks (run r03 in `runs/`).
+Figures come from the run and commit named. Flow figures are the flow's own estimates, not
+sign-off timing.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| hashed frames, voxels per cycle | at least 4.0 | 4.000 | bench run workload, 02aa494 |
-| cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 02aa494 |
-| first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 02aa494 |
-| continuation after its parent | at most 6 cycles | 4 | bench run chains, 02aa494 |
-| placed cells | about 50,000 | 49,324 at `EDGES` = 832 | r03, 02aa494 |
-| utilization at the start | 46% | 46.5% | r03, `make check-placed` |
-| outline | about 5:1 | 558.9 x 111.8 um core (5.00:1) | r03 |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -3.1 ps after placement, ideal clocks | r03 (not sign-off timing) |
-| hold at FF, 8 ps | at least 0 | -12.6 ps before the clock tree and hold repair | r03 (not sign-off timing) |
-| SLVT share | at most 28% of cells | not measured by a project script | |
+| hashed frames, voxels per cycle | at least 4.0 | 4.000 | bench run workload, 21094e6 |
+| cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 21094e6 |
+| first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 21094e6 |
+| continuation after its parent | at most 6 cycles | 4 | bench run chains, 21094e6 |
+| placed cells | about 50,000 | 55,954 after the tree, 5,083 of them hold buffers | r04, `make check-vt` |
+| utilization at the start | 46% | 45.3% to 47.9% | r04, `make check-utilization` |
+| outline | about 5:1 | 558.9 x 111.8 um core (5.00:1) | r04 |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +0.7 ps after the tree and repair (flow) | r04 (not sign-off timing) |
+| hold at FF, 8 ps | at least 0 | +10 ps after hold repair (flow) | r04 (not sign-off timing) |
+| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 157.7 ps, 630.9 ps at SS | r04, `make check-clock` (fails) |
+| SLVT share | at most 28% of cells | 7.3% | r04, `make check-vt` |
+| global route overflow | none | 541 (342 on M6) | r04 |
 | static IR drop | under 2% per rail | not run | |
 | routing, DRC, LVS, sign-off timing | clean | not run | |
-| bench, coverage, mutants | `signoff` bars | pass (30 of 30 and 20 of 20 mutants caught) | `signoff run --only ...`, c0e5658 |
+| bench, coverage, mutants | `signoff` bars | pass | CI on 21094e6 |
 
 ## What the project needs
 
@@ -48,12 +51,16 @@ ideal clocks (run r03 in `runs/`).
 | command | what it does |
 |---|---|
 | `make test` | reference model report, issue-window unit bench, top-level bench |
-| `make signoff-function` | `signoff run` of lock, design, bench and mutants |
+| `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | all of the above, as CI runs them |
+| `make finish` | clock tree, routing, the timing ECO, fill and GDS |
+| `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
+| `make signoff` | all of the above from a clean checkout, then the full `signoff run` |
+| `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
 
-Build outputs go to `build/`. The specification (Ulverston-CLE slice plan), the port and register
-specification (Ulverston-CLE slice interface) and the Design review record are in `doc/`. The run
-table and a record of each run that decided something are in `runs/`.
+Each own check has a `-bad` target (`make check-scan-bad` and so on) that plants a fault and
+expects the check to fail. Build outputs go to `build/`. The specification (Ulverston-CLE slice
+plan), the port and register specification (Ulverston-CLE slice interface) and the Design review
+record are in `doc/`. The run table and a record of each run that decided something are in `runs/`.
