@@ -24,8 +24,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-# ORFS tracks its own inputs only: a stage whose hook scripts changed is removed, so it runs again
-FLOORPLAN_SCRIPTS := flow/config.mk flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+# ORFS tracks its own inputs only: a stage whose hook scripts changed is removed, so it runs again.
+# flow/config.mk holds every stage's settings and is not among them, so a change to a floorplan
+# or placement setting needs make clean-floorplan first.
+FLOORPLAN_SCRIPTS := flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_SCRIPTS := flow/clock_setup.tcl flow/clock.tcl
@@ -35,7 +37,7 @@ define drop_if_stale
 		echo "$(notdir $(2)) is older than its scripts"; rm -f $(2); fi
 endef
 
-.PHONY: synth-sdc synth floorplan place cts grt route eco finish groute check-placed early flow-elapsed picture routed-picture power-sources
+.PHONY: clean-floorplan synth-sdc synth floorplan place cts grt route eco finish groute check-placed early flow-elapsed picture routed-picture power-sources
 
 # Yosys reads only the clock period from the SDC. An SDC edit that keeps the period renews the
 # SDC copy and the stages after Yosys, without running Yosys again.
@@ -109,3 +111,7 @@ routed-picture: finish
 # IR-drop feed points under the bump sites (signoff/cle_slice.power.toml is made by this target)
 power-sources: floorplan
 	BUMP_ODB=$(FLOORPLAN_ODB) BUMP_TOML=signoff/cle_slice.power.toml openroad -no_splash -exit flow/bump_sources.tcl
+
+# After a change to a floorplan or placement setting in flow/config.mk
+clean-floorplan:
+	$(ORFS) clean_floorplan clean_place

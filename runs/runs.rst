@@ -4,9 +4,11 @@ Run table
 
 Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow
 corner with 5% derates and 30 ps uncertainty, as the flow's own report gives them (ideal clocks,
-estimated parasitics). Hold is at the fast corner, before the clock tree. Overflow is the global
+estimated parasitics). Hold is at the fast corner, before the clock tree unless the stage says otherwise. From the clock
+tree on, clocks are propagated. Overflow is the global
 router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
-The layout picture of r03 is ``placed.png`` (``make picture``).
+The layout picture ``placed.png`` (``make picture``) is of r04. Run r04 is recorded in
+``r04-first-route.rst``.
 
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
 run     EDGES        RTL commit    stage                 WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC    cell area
@@ -15,4 +17,7 @@ r01a    1,024        6cfe84b       detailed placement    -2,008      -10.5      
 r01b    1,024        6cfe84b       detailed placement    -157        -82.7       -12.5        see r01     n/a    not recorded
 r02     768-1,024    6cfe84b       synthesis only        n/a         n/a         n/a          n/a         n/a    see r02
 r03     832          02aa494       detailed placement    -3.1        -0.003      -12.6        not run     n/a    7,233 um2
+r04     832          9426cc4       detailed placement    -36.3       -0.40       not kept     n/a         n/a    not kept
+r04     832          9426cc4       clock tree, repair    +0.7        0.0         +10.0        n/a         n/a    7,815 um2
+r04     832          9426cc4       global route          not kept    not kept    not kept     541         n/a    not kept
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============

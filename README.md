@@ -5,11 +5,12 @@ occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's ed
 SRAM banks (`fakeram7_256x256`) and ORs the bitmaps into one result bit per roadmap edge, which leave
 on the east edge as 256-bit beats. The block is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Placed layout of run r03, cells coloured by unit, SRAMs hatched](runs/placed.png)
+![Placed layout of run r04, cells coloured by unit, SRAMs hatched](runs/placed.png)
 
-Placed layout of run r03 (commit 02aa494): the eight SRAMs on the south edge in four pairs, the
-scatter in the middle, ingest and window in the north-west channel (green and cyan), the load path
-(purple) and register port (brown) in the west, result pins on the east edge.
+Placed layout of run r04 (commit 9426cc4): the eight SRAMs on the south edge in four pairs, the
+scatter (red) with the buffers that repair added (grey) filling the middle, the banks' read registers (blue) in
+the pair columns and along the scatter, ingest and window (green and cyan) in the north channel, the
+load path (purple) and register port (brown) in the west. The west and east zones are nearly empty.
 
 The block is **not signed off**. The RTL, its testbench and reference model, the constraints and
 the flow to GDS are in place, and run r04 took the design through the clock tree and global
