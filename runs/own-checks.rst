@@ -1,0 +1,60 @@
+=================================
+Own checks on good and bad inputs
+=================================
+
+The project's own checks cover what the sign-off command does not measure. Each was run on the
+newest database or netlist that existed, and on a bad copy that its ``-bad`` target makes, on which
+it must fail with the line that names the fault. None has run on a routed database yet.
+
+======================  ==========================================  ========  ==========================
+check                   input                                       verdict   bad input, seen to fail
+======================  ==========================================  ========  ==========================
+``check-scan``          netlist of r03's placed database            pass      cut link, swap between
+                                                                              chains, loop, ungated
+                                                                              ``ce_in``
+``check-xprop``         synthesized netlist of r04, netlist of      pass      ``result_valid`` flop
+                        r03's placed database                                 without reset
+``check-vt``            r04 after the clock tree                    pass      half of the LVT cells
+                                                                              swapped to SLVT
+``check-utilization``   r04 after the clock tree                    pass      core stretched 30% east
+``check-clock``         r04 after the clock tree                    fail      12 buffers in one
+                                                                              register's clock leaf
+======================  ==========================================  ========  ==========================
+
+Lines from the good runs:
+
+::
+
+    chain 0  clk      stages 541    flush 541    inverting     compared 256    mismatches 0      unknown 0      PASS
+    chain 8  reg_clk  stages 46     flush 46     noninverting  compared 256    mismatches 0      unknown 0      PASS
+    srams    8 macros, 0 enabled while shifting  PASS
+    SCAN PASS
+    XPROP PASS: no control output unknown after reset, every transfer completed
+    PASS  vt_share: SLVT is 7.3% of 55954 cells (limit 28%)
+    PASS  utilization: starting utilization between 45.3% and 47.9% meets 46% +/- 1, aspect 5.00:1 (5:1 +/- 2%)
+    FAIL  clock_skew: slow: clk skew 157.7 ps over the aim of 50 ...
+
+Lines from the bad runs:
+
+::
+
+    chain 2  ... stages none flush none ... unknown 64 MISS
+    srams    8 macros, 1 enabled while shifting MISS
+    XPROP unknown result_valid = X at 3.333 ns (power-up reset)
+    FAIL  vt_share: SLVT is 53.6% of 55954 cells (limit 28%)
+    FAIL  utilization: starting utilization between 34.8% and 36.9% is outside 46% +/- 1, aspect 6.50:1 is outside 5:1 +/- 2%
+    FAIL  clock_skew: slow: clk skew 367.7 ps over the aim of 50 (latest u_ingest.ingest_ready$_SDFF_PN0_) ...
+
+Weaknesses found while writing them:
+
+- A loop made by exchanging two scan inputs within a chain still shifts cleanly on a shorter chain.
+  Only the count of flops on chains catches it.
+- The kit's flop models update at the clock edge without delay, so in a zero-delay simulation a
+  flop behind a deeper clock branch sees its neighbour's new value. Both simulations use flop
+  models with a small output delay, generated at run time.
+- The testbench's SRAM model turns an unknown ``ce_in`` into random known data, which would hide an
+  unknown enable. The four-state check uses a model of its own that corrupts the data instead.
+- An ingest beat that reads a row that was never loaded carries an unknown link bit into
+  ``result_valid``. The design relies on tables being loaded before frames read them.
+- ``check-clock`` already fails on the good database, so its bad input shows only that the check
+  names the delayed register.

@@ -56,7 +56,7 @@ sign-off timing.
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
-| `make finish` | clock tree, routing, the timing ECO, fill and GDS |
+| `make finish` | clock tree, routing, the timing ECO (`flow/eco.tcl`, not yet run on a routed database), fill and GDS |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
 | `make signoff` | all of the above from a clean checkout, then the full `signoff run` |
 | `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
@@ -64,4 +64,4 @@ sign-off timing.
 Each own check has a `-bad` target (`make check-scan-bad` and so on) that plants a fault and
 expects the check to fail. Build outputs go to `build/`. The specification (Ulverston-CLE slice
 plan), the port and register specification (Ulverston-CLE slice interface) and the Design review
-record are in `doc/`. The run table and a record of each run that decided something are in `runs/`.
+record are in `doc/`. The run table, a record of each run that decided something and the own checks' good and bad runs are in `runs/`.
