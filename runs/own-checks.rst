@@ -4,16 +4,18 @@ Own checks on good and bad inputs
 
 The project's own checks cover what the sign-off command does not measure. Each was run on the
 newest database or netlist that existed, and on a bad copy that its ``-bad`` target makes, on which
-it must fail with the line that names the fault. None has run on a routed database yet.
+it must fail with the line that names the fault. None has run on a routed database yet. The
+netlists after the clock tree were written from r04's database with ``make scan-netlist``.
 
 ======================  ==========================================  ========  ==========================
 check                   input                                       verdict   bad input, seen to fail
 ======================  ==========================================  ========  ==========================
-``check-scan``          netlist of r03's placed database            pass      cut link, swap between
-                                                                              chains, loop, ungated
+``check-scan``          netlists of r03's placed database and of    pass      cut link, swap between
+                        r04 after the clock tree                              chains, loop, ungated
                                                                               ``ce_in``
-``check-xprop``         synthesized netlist of r04, netlist of      pass      ``result_valid`` flop
-                        r03's placed database                                 without reset
+``check-xprop``         synthesized netlist of r04, netlists of     pass      ``result_valid`` flop
+                        r03's placed database and of r04 after                without reset
+                        the clock tree
 ``check-vt``            r04 after the clock tree                    pass      half of the LVT cells
                                                                               swapped to SLVT
 ``check-utilization``   r04 after the clock tree                    pass      core stretched 30% east
@@ -25,7 +27,10 @@ Lines from the good runs:
 
 ::
 
-    chain 0  clk      stages 541    flush 541    inverting     compared 256    mismatches 0      unknown 0      PASS
+    (netlist of r04 after the clock tree, with its clock and hold buffers)
+    trace: 4378 scan flops, 4378 on chains, 8 SRAM macros
+    chain 0  clk      stages 542    flush 542    noninverting  compared 256    mismatches 0      unknown 0      PASS
+    chain 4  clk      stages 541    flush 541    inverting     compared 257    mismatches 0      unknown 0      PASS
     chain 8  reg_clk  stages 46     flush 46     noninverting  compared 256    mismatches 0      unknown 0      PASS
     srams    8 macros, 0 enabled while shifting  PASS
     SCAN PASS
