@@ -79,4 +79,15 @@ buses along the strip over the SRAMs, while M7 is used to 12.5%. This run was ma
 eight threads in variants of its own and copied into the flow's results, so a rebuild at eight
 threads may differ in detail.
 
-Not run in r04: the timing ECO on the routed database (``make eco``).
+After the global route, the stage's repair of slew and capacitance took 40 minutes over 57,000
+nets, and the incremental reroute that follows it had run for more than 25 minutes when the run was
+stopped. Detailed routing, the timing ECO on the routed database (``make eco``), fill, GDS and the
+full sign-off run did not start, so r04 has no routed figures.
+
+Next steps that the run points to:
+
+- Spread the logic out of the middle of the strip: the read registers and the repair buffers crowd
+  the scatter zone, while the west and east zones stay nearly empty and M7 is used to 12.5%.
+- Build the planned trunk with delay-matched taps, with the root near the ``clk`` pin, and hang the
+  SRAM clock pins ahead of their bank's flops.
+- Skip the repair at global route, or reach it with margin, since it costs more than the route.
