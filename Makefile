@@ -17,6 +17,7 @@ help:
 	@echo "make check-placed      floorplan and scan targets on the placed design"
 	@echo "make signoff-early     signoff --early on the placed design"
 	@echo "make finish            the flow to the routed, filled database and GDS"
+	@echo "make views             hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC"
 	@echo "make checks            the project's own checks on the final netlist and database"
 	@echo "make signoff           everything from a clean checkout to GDS, the own checks and signoff"
 	@echo "make ci                what CI runs"

@@ -385,7 +385,7 @@ The first synthesis at ``EDGES`` = 832 gave 6,063 um2 of cells, and the scan swa
 - height 111.78 um (414 rows of 0.27 um) and width 558.90 um, 5.00:1;
 - a channel of 111.78 - 84 = 27.8 um above the macros.
 
-The outline is fixed at RTL freeze from the synthesized area of the frozen netlist.
+The outline for the frozen netlist is given under RTL freeze.
 
 Zones
 -----
@@ -619,6 +619,22 @@ C5     bench runs
 =====  =============================================================================
 
 The review table names the run that covers each case.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9426cc4, in which each bank registers its table-error flag. Run r04
+placed that netlist and built its clock tree, and the repair after the tree met setup at SS (+0.7 ps
+at the flow's estimate), so the runs call for no further RTL change. The result outputs behind the
+readout's beat select were the worst paths after placement (-36.3 ps) and the repair closed them
+without a change to the logic. From now on an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
+
+The frozen netlist after the tree has 7,611 um2 of standard cells, taps not counted (run r04,
+``make check-utilization``). With the SRAMs, at 46% utilization and 5:1, rounded up to whole rows, it
+gives a core of 571.05 x 114.21 um (423 rows, 65,220 um2) and a die of 575.37 x 118.53 um
+(68,199 um2) with the 2.16 um margin. The present floorplan (core 558.90 x
+111.78 um) was sized from the synthesized area before scan and the tree, and runs at 45.3% to 47.9%.
 
 Sign-off
 ========

@@ -53,10 +53,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
-# The stock 30 rounds of overflow removal had not converged after 85 minutes in run r04, so ten
-# rounds are run and the detailed router takes the overflow that is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/groute_setup.tcl
+# Global routing is the project's own stage (flow/global_route.tcl, ten rounds of overflow
+# removal, the rest left to the detailed router), so its settings are in that script.
 # The detailed router stops after 30 rounds, to bound the run. What it leaves is reported.
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -31,6 +31,7 @@ FLOORPLAN_SCRIPTS := flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/sc
 	flow/macros.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_SCRIPTS := flow/clock_setup.tcl flow/clock.tcl
+GRT_SCRIPTS := flow/global_route.tcl flow/groute_setup.tcl
 FINISH_SCRIPTS := flow/final_report.tcl
 define drop_if_stale
 	@if [ -f $(2) ] && [ -n "$$(find $(1) -newer $(2))" ]; then \
@@ -67,8 +68,12 @@ cts: place
 	$(call drop_if_stale,$(CTS_SCRIPTS),$(FLOW_RESULTS)/4_1_cts.odb)
 	$(ORFS) cts
 
+# The global route is the project's own stage. ORFS takes its 5_1_grt.odb as up to date.
 grt: cts
-	$(ORFS) grt
+	@if [ ! -f $(FLOW_RESULTS)/5_1_grt.odb ] || [ -n "$$(find $(GRT_SCRIPTS) $(FLOW_RESULTS)/4_cts.odb -newer $(FLOW_RESULTS)/5_1_grt.odb)" ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+		test -f $(FLOW_RESULTS)/5_1_grt.odb; \
+	fi
 
 route: grt
 	$(ORFS) route
