@@ -1,10 +1,13 @@
 include = ["signoff/cle_slice.limits.toml", "signoff/cle_slice.power.toml"]
 design = "design.json"
 
+[vars]
+variant = "base"                # the flow variant whose final database is judged
+
 [files]
 synth = "build/flow/results/asap7/cle_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cle_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/cle_slice/base/6_final.gds"
+odb = "build/flow/results/asap7/cle_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/cle_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -1402,10 +1402,9 @@ module cle_slice_tb;
   task automatic run_back_to_back();
     int tag;
     int isolated_worst;
-    int lane_banks [4][4];                 // bank of each lane, window-full frames
-    int beat_counts [4];
-    int accept_spans [4];                  // cycles from first to last beat accepted
-    int latencies [4];
+    string window_frames [7];              // lane banks of each beat, lane 0 first
+    int accept_spans [7];                  // cycles from first to last beat accepted
+    int latencies [7];
     watchdog_cycles = 20000;
     power_on();
     install_pool(16, 0);
@@ -1475,28 +1474,42 @@ module cle_slice_tb;
     end
     wait_frames(1000);
 
-    // window full: every voxel in one or two banks
+    // window full: every voxel in a few banks
+    // The last three frames leave free entries in many index patterns while more lanes are pending than
+    // entries are free, so a free count that is one off shows in the accept and first-beat cycles.
     // Figures from the reference model, each frame alone from idle on a table without links, run in model/ as
-    //   python3 -c 'import cle_model as m
-    //   v = lambda b, r: r << 3 | b ^ r & 7 ^ r >> 3 & 7
-    //   for banks, n in ((5555, 4), (5656, 4), (5656, 6), (5666, 4)):
-    //       r = m.run_slice(m.Slice(), [[tuple(v(int(str(banks)[l]), 4 * k + l) for l in range(4)) for k in range(n)]])
-    //       print(banks, n, r["last_accept"][0] - r["first_accept"][0], r["first_beat"][0] - r["last_accept"][0])'
-    lane_banks = '{'{5, 5, 5, 5}, '{5, 6, 5, 6}, '{5, 6, 5, 6}, '{5, 6, 6, 6}};
-    beat_counts = '{4, 4, 6, 4};
-    accept_spans = '{3, 3, 6, 3};
-    latencies = '{18, 10, 11, 14};
-    for (int k = 0; k < 4; k++) begin
+    //   python3 -c 'import cle_model as m, sys, itertools as i
+    //   for text in sys.argv[1:]:
+    //       rows = [i.count() for _ in range(8)]
+    //       frame = [tuple(r << 3 | b ^ r & 7 ^ r >> 3 & 7 for b in map(int, beat) for r in [next(rows[b])]) for beat in text.split()]
+    //       r = m.run_slice(m.Slice(), [frame])
+    //       print(text, r["last_accept"][0] - r["first_accept"][0], r["first_beat"][0] - r["last_accept"][0])' "5555 5555 5555 5555" ...
+    window_frames = '{"5555 5555 5555 5555", "5656 5656 5656 5656", "5656 5656 5656 5656 5656 5656", "5666 5666 5666 5666",
+                      "2212 4224 4441 1241 4121 4424 1444 4242", "4140 0111 1400 0004 4040 4004",
+                      "2207 2500 1123 2111 3001 3721 7733"};
+    accept_spans = '{3, 3, 6, 3, 8, 5, 6};
+    latencies = '{18, 10, 11, 14, 13, 11, 8};
+    foreach (window_frames[k]) begin
       beat_list_t beats;
-      stage = $sformatf("window full, lane banks %0d%0d%0d%0d, %0d beats", lane_banks[k][0], lane_banks[k][1],
-                        lane_banks[k][2], lane_banks[k][3], beat_counts[k]);
-      for (int b = 0; b < beat_counts[k]; b++) begin
-        int voxels [4];
-        for (int lane = 0; lane < 4; lane++) begin
-          voxels[lane] = stimulus::voxel_at(lane_banks[k][lane], 4 * b + lane);
-          queue_row(lane_banks[k][lane], voxels[lane] >> 3, stimulus::random_row(stimulus::rand_range(1, 3), 0, 0));
+      int rows [BANKS];
+      int voxels [4];
+      int lane;
+      stage = {"window full, lane banks ", window_frames[k]};
+      rows = '{default: 0};
+      lane = 0;
+      for (int c = 0; c <= window_frames[k].len(); c++) begin
+        if (c == window_frames[k].len() || window_frames[k][c] == " ") begin
+          beats.push_back(stimulus::pack(voxels[0], voxels[1], voxels[2], voxels[3]));
+          lane = 0;
         end
-        beats.push_back(stimulus::pack(voxels[0], voxels[1], voxels[2], voxels[3]));
+        else begin
+          int bank;
+          bank = int'(window_frames[k][c] - "0");
+          voxels[lane] = stimulus::voxel_at(bank, rows[bank]);
+          rows[bank]++;
+          queue_row(bank, voxels[lane] >> 3, stimulus::random_row(stimulus::rand_range(1, 3), 0, 0));
+          lane++;
+        end
       end
       wait_loads(1000);
       wait_cycles(8);
