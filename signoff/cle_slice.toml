@@ -31,7 +31,33 @@ what = "unread_input"
 names = ["ingest_reserved"]
 reason = "the reserved ingest bit is ignored by the base revision and becomes frame abort in the ECO"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers are 16-bit counters, so a write loads reg_wdata[15:0] and the upper half is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "these bits are 0 in every register, the ID and PARAMS constants included, so synthesis ties them low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "outside resets, each brought into its clock domain by a two-flop synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack", "u_register_port.req_out"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_addr", "u_register_port.hold_write", "u_register_port.hold_wdata"]
+reason = "held on reg_clk from the request until the acknowledge returns; the clk side takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "written on clk in the cycle before the acknowledge rises and held until the next request; reg_rdata takes it only once the synchronized acknowledge is seen"
