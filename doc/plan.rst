@@ -591,6 +591,14 @@ registers           register map, counter writes against events
 The issue window's unit bench (``tests/window/cle_issue_window_tb.sv``, ``make test-window``)
 replays the model's traces and compares every output of ``cle_issue_window`` in every cycle.
 
+The free count of the issue window is a sorting network of 19 comparators. A fault in it that
+undercounts free entries only changes when lanes are taken, and shows in the accept and first-beat
+cycles of frames that fill the window. The top-level run ``back_to_back`` has seven such frames with
+their figures from the reference model. Of 57 single faults placed in the network (each comparator's
+lower output turned to OR, or either OR input stuck at 0), 4 still pass every run, at comparators 13
+and 18. They act only with six or more entries free and as many lanes pending, and no frame found so
+far shows them. They are not proved equivalent.
+
 =====  =============================================================================
 case   kind of test
 =====  =============================================================================

@@ -8,16 +8,21 @@ estimated parasitics). Hold is at the fast corner, before the clock tree unless 
 tree on, clocks are propagated. Overflow is the global
 router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
 The layout picture ``placed.png`` (``make picture``) is of r04. Run r04 is recorded in
-``r04-first-route.rst``.
+``r04-first-route.rst``, runs r05 and r06 in ``r06-route.rst``. The r06 global-route figures are the
+stage's own, with both corners in one session, and not confirmed in a session of their own
+(+9.3 ps there).
 
-======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
-run     EDGES        RTL commit    stage                 WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC    cell area
-======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
-r01a    1,024        6cfe84b       detailed placement    -2,008      -10.5       -12.4        not run     n/a    8,411 um2
-r01b    1,024        6cfe84b       detailed placement    -157        -82.7       -12.5        see r01     n/a    not recorded
-r02     768-1,024    6cfe84b       synthesis only        n/a         n/a         n/a          n/a         n/a    see r02
-r03     832          02aa494       detailed placement    -3.1        -0.003      -12.6        not run     n/a    7,233 um2
-r04     832          9426cc4       detailed placement    -36.3       -0.40       not kept     n/a         n/a    not kept
-r04     832          9426cc4       clock tree, repair    +0.7        0.0         +10.0        n/a         n/a    7,815 um2
-r04     832          9426cc4       global route          not kept    not kept    not kept     541         n/a    not kept
-======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =====  ==============
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
+run     EDGES        RTL commit    stage                 WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC        cell area
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
+r01a    1,024        6cfe84b       detailed placement    -2,008      -10.5       -12.4        not run     n/a        8,411 um2
+r01b    1,024        6cfe84b       detailed placement    -157        -82.7       -12.5        see r01     n/a        not recorded
+r02     768-1,024    6cfe84b       synthesis only        n/a         n/a         n/a          n/a         n/a        see r02
+r03     832          02aa494       detailed placement    -3.1        -0.003      -12.6        not run     n/a        7,233 um2
+r04     832          9426cc4       detailed placement    -36.3       -0.40       not kept     n/a         n/a        not kept
+r04     832          9426cc4       clock tree, repair    +0.7        0.0         +10.0        n/a         n/a        7,815 um2
+r04     832          9426cc4       global route          not kept    not kept    not kept     541         n/a        not kept
+r05     832          9426cc4       global route          not kept    not kept    not kept     541         n/a        not kept
+r06     832          9426cc4       global route          -187.4      -5.12       -49.8        0           n/a        not kept
+r06     832          9426cc4       3 of 30 route rounds  n/a         n/a         n/a          0           32,861     not kept
+======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============

@@ -13,10 +13,17 @@ the pair columns and along the scatter, ingest and window (green and cyan) in th
 load path (purple) and register port (brown) in the west. The west and east zones are nearly empty.
 
 The block is **not signed off**. The RTL, its testbench and reference model, the constraints and
-the flow to GDS are in place, and run r04 took the design through the clock tree and global
-routing. Its clock tree misses the plan's skew and insertion aims, global routing left overflow on
-the horizontal layers, and no routed database has been through the full `signoff` run yet.
-Open items stand in `signoff/pending`.
+the flow to GDS are in place. Run r06 took the design of run r04 through global routing without
+overflow, but its detailed routing left 32,861 violations after three rounds and was stopped, so there
+is no routed database, no GDS to judge and no verdict on a routed design. A `signoff` run on r06's
+unrouted database (placed, with its clock tree) passed the function checks and placement, macros,
+grid, size, equivalence, the RTL match and gate-level simulation; the timing, power and IR checks
+could not extract parasitics, and routing and LVS found the nets open. The clock tree misses the
+plan's skew and insertion aims, and the power grid's via stacks break two DRC rules. Open items stand in `signoff/pending`.
+
+The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Line and branch coverage
+(90%) and the mutants run in CI with the rest of the function checks.
 
 ## Targets and results
 
@@ -36,10 +43,13 @@ sign-off timing.
 | hold at FF, 8 ps | at least 0 | +10 ps after hold repair (flow) | r04 (not sign-off timing) |
 | clock skew and insertion (plan's aims) | 50 ps, 350 ps | 157.7 ps, 630.9 ps at SS | r04, `make check-clock` (fails) |
 | SLVT share | at most 28% of cells | 7.3% | r04, `make check-vt` |
-| global route overflow | none | 541 (342 on M6) | r04 |
+| global route overflow | none | 0 (541 in r04) | r06, commit 28a0c4a |
 | static IR drop | under 2% per rail | not run | |
-| routing, DRC, LVS, sign-off timing | clean | not run | |
-| bench, coverage, mutants | `signoff` bars | pass | CI on 21094e6 |
+| detailed routing | no violations | 32,861 after 3 of 30 rounds, stopped | r06, commit 28a0c4a |
+| DRC | clean | power grid alone breaks M6.W.2 (257) and V7.M7.EN.1 (49) | r06 unrouted sign-off run, commit 75b064d |
+| LVS, sign-off timing | clean | not run on a routed design | |
+| sign-off function and logic checks | pass | pass on the unrouted database, structure and crossings once their entries were added | r06 unrouted sign-off run, 75b064d; structure and crossings 33fa442 |
+| bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r06 unrouted sign-off run, 75b064d |
 
 ## What the project needs
 
@@ -57,6 +67,7 @@ sign-off timing.
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make finish` | clock tree, routing, the timing ECO (`flow/eco.tcl`, not yet run on a routed database), fill and GDS |
+| `make views` | hand-off views: GDS, netlist, LEF, a Liberty model and SPEF for each corner, the func SDC |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
 | `make signoff` | all of the above from a clean checkout, then the full `signoff run` |
 | `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
