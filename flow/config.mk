@@ -28,9 +28,9 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# core 558.90 x 111.78 um at EDGES 832: (6,063 um2 of cells at synthesis + 319 um2 of scan flops + 8 x 2,793 um2 of SRAM) / 0.46 = 62,450 um2 at 5:1
-export CORE_AREA = 2.16 2.16 561.06 113.94
-export DIE_AREA = 0 0 563.22 116.10
+# core 571.05 x 114.21 um for the frozen netlist: (7,611 um2 of cells after the tree + 8 x 2,793 um2 of SRAM) / 0.46 = 65,220 um2 at 5:1
+export CORE_AREA = 2.16 2.16 573.21 116.37
+export DIE_AREA = 0 0 575.37 118.53
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -42,6 +42,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scatter_array.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
