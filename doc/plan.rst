@@ -385,7 +385,9 @@ The first synthesis at ``EDGES`` = 832 gave 6,063 um2 of cells, and the scan swa
 - height 111.78 um (414 rows of 0.27 um) and width 558.90 um, 5.00:1;
 - a channel of 111.78 - 84 = 27.8 um above the macros.
 
-The outline for the frozen netlist is given under RTL freeze.
+Runs r01 to r06 used that outline. From run r07 on, the flow uses the outline derived for the
+frozen netlist under RTL freeze: a core of 571.05 x 114.21 um and a channel of 30.2 um above the
+macros. The scatter takes the extra width and is 145.2 um wide.
 
 Zones
 -----
@@ -408,7 +410,17 @@ holds both banks' read registers. The SRAMs stand upright, the west macro of a p
 east one in R0, so both face their M4 pins into the logic column and keep horizontal pin access.
 The macros sit flush with the south core edge. The scatter sits between pairs B and C, so no cut of
 the strip carries more than four banks' segments. The crossbar is laid out in 64 bit slices stacked
-along the height, slice i holding mask bit i of every group in both buffers. The east pins of
+along the height, slice i holding mask bit i of every group in both buffers.
+
+The global placer does not find this order by itself. In run r06 it packed each slice into a square
+of about 11 um and spread the squares over the scatter, so the select lines of every group spanned
+the zone, and about 5,000 horizontal wires crossed its middle. ``flow/scatter_array.tcl`` therefore
+fixes the 1,664 accumulators before global placement, on a grid of 64 bands and 26 columns. Band i
+lies level with the result pins of slice i. Each column holds one (buffer, group), and the columns
+of groups q, q+4, q+8 and q+12 of both buffers stand side by side, since result lane q reads them.
+Select lines then run north to south within a column and mask bits east to west within a band.
+The accumulators are released after global placement, so that the legalizer and the repairs may
+move them. The east pins of
 ``result_data`` are ordered by slice, so the slices run to the pins without crossing.
 
 Pins
@@ -452,7 +464,13 @@ Layers and power
 ----------------
 
 Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps that tie the rails up, and a mesh on M8
-and M9. The supply sources for the IR-drop analysis sit on the M9 straps under the bump sites, at an
+and M9. The M5 straps of each rail are 10.8 um apart, the M8 straps are 0.6 um wide at a 10 um pitch
+and the M9 straps 1.6 um at 20 um. Each M5 strap meets every rail of its net with a via stack from
+M2, whose M3 and M4 pads stand in the cells' pin-access tracks, so the M5 pitch is kept as wide as
+the rails allow. We estimate the drop along a rail between feeds 10.8 um apart at about 1 uV, for
+7 uW per um2 of cells and the platform's M1 and M2 resistance. The via
+stack from an M5 strap to an M8 strap leaves an M6 pad as tall as the M8 strap, and the deck allows
+at most 640 nm (rule M6.W.2), which the 1.6 um M8 straps of runs r01 to r06 broke. The supply sources for the IR-drop analysis sit on the M9 straps under the bump sites, at an
 assumed pitch of 40 um per rail until the column's bump map is known. Each rail's bumps lie on a
 40 um square grid, and the VSS grid is offset from the VDD grid by half a pitch in both directions.
 We take a bump as a 16 um pad that contacts the M9 strap of its rail below it, so each bump feeds
@@ -641,8 +659,9 @@ a failing test, named in its commit.
 The frozen netlist after the tree has 7,611 um2 of standard cells, taps not counted (run r04,
 ``make check-utilization``). With the SRAMs, at 46% utilization and 5:1, rounded up to whole rows, it
 gives a core of 571.05 x 114.21 um (423 rows, 65,220 um2) and a die of 575.37 x 118.53 um
-(68,199 um2) with the 2.16 um margin. The present floorplan (core 558.90 x
-111.78 um) was sized from the synthesized area before scan and the tree, and runs at 45.3% to 47.9%.
+(68,199 um2) with the 2.16 um margin. The flow uses it from run r07 on. The earlier floorplan (core
+558.90 x 111.78 um) was sized from the synthesized area before scan and the tree, and ran at 45.3%
+to 47.9%.
 
 Sign-off
 ========

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 # The via stack from M5 leaves M6 and M7 pads as tall as the M8 strap, and M6 may be at most
 # 640 nm tall, so M8 straps are 0.6 um wide at half the M9 pitch.
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.4 -pitch 10.0 -offset 2.0

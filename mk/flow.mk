@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOORPLAN_SCRIPTS := flow/cle_slice.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/scatter_array.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_SCRIPTS := flow/clock_setup.tcl flow/clock.tcl
+CTS_SCRIPTS := flow/clock_setup.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_SCRIPTS := flow/global_route.tcl flow/groute_setup.tcl
 FINISH_SCRIPTS := flow/final_report.tcl
 define drop_if_stale

@@ -7,10 +7,11 @@ corner with 5% derates and 30 ps uncertainty, as the flow's own report gives the
 estimated parasitics). Hold is at the fast corner, before the clock tree unless the stage says otherwise. From the clock
 tree on, clocks are propagated. Overflow is the global
 router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
-The layout picture ``placed.png`` (``make picture``) is of r04. Run r04 is recorded in
-``r04-first-route.rst``, runs r05 and r06 in ``r06-route.rst``. The r06 global-route figures are the
-stage's own, with both corners in one session, and not confirmed in a session of their own
-(+9.3 ps there).
+The layout picture ``placed.png`` (``make picture``) is of r07. Run r04 is recorded in
+``r04-first-route.rst``, runs r05 and r06 in ``r06-route.rst``, runs r07 and r08 and their side runs
+(r07b, r07d, r07p) in ``r07-scatter-array.rst``. The RTL column names the RTL commit. The flow of r07
+is commit c9e03b5. Global-route figures are the
+stage's own, with both corners in one session. For r06 a session of its own read +9.3 ps.
 
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
 run     EDGES        RTL commit    stage                 WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC        cell area
@@ -25,4 +26,15 @@ r04     832          9426cc4       global route          not kept    not kept   
 r05     832          9426cc4       global route          not kept    not kept    not kept     541         n/a        not kept
 r06     832          9426cc4       global route          -187.4      -5.12       -49.8        0           n/a        not kept
 r06     832          9426cc4       3 of 30 route rounds  n/a         n/a         n/a          0           32,861     not kept
+r07     832          9426cc4       detailed placement    -9.5        -0.03       not kept     n/a         n/a        6,959 um2
+r07     832          9426cc4       clock tree, repair    +0.3        0.0         +10.0        n/a         n/a        7,157 um2
+r07     832          9426cc4       global route          -129.3      -4.95       -107.2       6           n/a        7,157 um2
+r07     832          9426cc4       1 of 30 route rounds  n/a         n/a         n/a          6           65,875     7,157 um2
+r07b    832          9426cc4       global route          -96.5       -0.99       -52.1        0           n/a        7,157 um2
+r07d    832          9426cc4       global route          -95.1       -3.34       -125.5       10          n/a        not kept
+r07p    832          9426cc4       60% of route round 1  n/a         n/a         n/a          6           26,958     7,157 um2
+r07d    832          9426cc4       1 of 2 route rounds   n/a         n/a         n/a          10          38,644     not kept
+r08     832          9426cc4       detailed placement    -25.5       -0.17       not kept     n/a         n/a        not kept
+r08     832          9426cc4       clock tree, repair    +0.5        0.0         +10.0        n/a         n/a        not kept
+r08     832          9426cc4       global route          -177.8      -7.28       -100.6       3           n/a        not kept
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============

@@ -5,21 +5,24 @@ occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's ed
 SRAM banks (`fakeram7_256x256`) and ORs the bitmaps into one result bit per roadmap edge, which leave
 on the east edge as 256-bit beats. The block is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Placed layout of run r04, cells coloured by unit, SRAMs hatched](runs/placed.png)
+![Placed layout of run r07, cells coloured by unit, SRAMs hatched](runs/placed.png)
 
-Placed layout of run r04 (commit 9426cc4): the eight SRAMs on the south edge in four pairs, the
-scatter (red) with the buffers that repair added (grey) filling the middle, the banks' read registers (blue) in
-the pair columns and along the scatter, ingest and window (green and cyan) in the north channel, the
-load path (purple) and register port (brown) in the west. The west and east zones are nearly empty.
+Placed layout of run r07 (RTL commit 9426cc4, flow commit c9e03b5): the eight SRAMs on the south
+edge in four pairs, the scatter's accumulators (red) on their grid of 64 bands and 26 columns, the
+crossbar's gates (grey) in the middle of the grid, the banks' read registers (blue) along the
+scatter, ingest and window (green and cyan) in the north channel, the load path (purple) and the
+register port (brown) in the west. The west and east zones are nearly empty.
 
 The block is **not signed off**. The RTL, its testbench and reference model, the constraints and
-the flow to GDS are in place. Run r06 took the design of run r04 through global routing without
-overflow, but its detailed routing left 32,861 violations after three rounds and was stopped, so there
-is no routed database, no GDS to judge and no verdict on a routed design. A `signoff` run on r06's
-unrouted database (placed, with its clock tree) passed the function checks and placement, macros,
-grid, size, equivalence, the RTL match and gate-level simulation; the timing, power and IR checks
-could not extract parasitics, and routing and LVS found the nets open. The clock tree misses the
-plan's skew and insertion aims, and the power grid's via stacks break two DRC rules. Open items stand in `signoff/pending`.
+the flow to GDS are in place, but no run has yet finished detailed routing, so there is no routed
+database, no GDS to judge and no verdict on a routed design. Run r07 fixed the scatter's
+accumulators on a grid before placement, which cut the wires across the middle of the strip by
+about a third and the hold buffers by half, and it routed globally with 6 overflows. Its detailed
+routing still left 65,875 violations after the first round, as many as r06, mostly on M2 to M4
+where the cells' pins are reached. Side runs point at the cell density of the crossbar. A `signoff`
+run on r06's unrouted database passed the function checks and placement, macros, grid, size,
+equivalence, the RTL match and gate-level simulation. The clock tree misses the plan's skew and
+insertion aims. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -36,17 +39,17 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 21094e6 |
 | first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 21094e6 |
 | continuation after its parent | at most 6 cycles | 4 | bench run chains, 21094e6 |
-| placed cells | about 50,000 | 55,954 after the tree, 5,083 of them hold buffers | r04, `make check-vt` |
-| utilization at the start | 46% | 45.3% to 47.9% | r04, `make check-utilization` |
-| outline | about 5:1 | 558.9 x 111.8 um core (5.00:1) | r04 |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +0.7 ps after the tree and repair (flow) | r04 (not sign-off timing) |
-| hold at FF, 8 ps | at least 0 | +10 ps after hold repair (flow) | r04 (not sign-off timing) |
-| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 157.7 ps, 630.9 ps at SS | r04, `make check-clock` (fails) |
+| placed cells | about 50,000 | 50,566 after the tree, taps and SRAMs not counted | r07 |
+| utilization at the start | 46% | 44.3% after placement | r07, `make check-placed` |
+| outline | about 5:1 | 571.05 x 114.21 um core (5.00:1) | r07 |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +0.3 ps after the tree and repair (flow) | r07 (not sign-off timing) |
+| hold at FF, 8 ps | at least 0 | +10 ps after hold repair, 2,538 hold buffers (flow) | r07 (not sign-off timing) |
+| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 149.7 ps, 611.4 ps at SS | r07, `make check-clock` (fails) |
 | SLVT share | at most 28% of cells | 7.3% | r04, `make check-vt` |
-| global route overflow | none | 0 (541 in r04) | r06, commit 28a0c4a |
+| global route overflow | none | 6 with the platform's reserves (541 in r04) | r07, commit c9e03b5 |
 | static IR drop | under 2% per rail | not run | |
-| detailed routing | no violations | 32,861 after 3 of 30 rounds, stopped | r06, commit 28a0c4a |
-| DRC | clean | power grid alone breaks M6.W.2 (257) and V7.M7.EN.1 (49) | r06 unrouted sign-off run, commit 75b064d |
+| detailed routing | no violations | 65,875 after the first of 30 rounds, stopped | r07, commit c9e03b5 |
+| DRC | clean | not run on a routed GDS; the power grid's M6.W.2 is cleared in the kit's deck on a window (r07 grid) | r06 unrouted sign-off run, 75b064d; c9e03b5 |
 | LVS, sign-off timing | clean | not run on a routed design | |
 | sign-off function and logic checks | pass | pass on the unrouted database, structure and crossings once their entries were added | r06 unrouted sign-off run, 75b064d; structure and crossings 33fa442 |
 | bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r06 unrouted sign-off run, 75b064d |
