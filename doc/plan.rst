@@ -498,6 +498,17 @@ The root sits in the middle of the strip, 166 ps of repeaters away from the ``cl
 register port's flops at the west end are the latest. The tree builder's level balancing changed
 none of these figures in a scratch run.
 
+After run r08, ``flow/clock_balance.tcl`` was added to even out the port registers after the tree
+and before the repair. Some of the tree builder's buffers stood up to 90 um from the leaves they
+drive, so the ingest leaf nets ran west and back again. The script moves such a buffer to the centre of its loads
+where that saves over 20 um of wire, then delays the early groups of port registers with delay
+cells, at a clock gate's clock pin for gated registers and at the leaf buffer's input otherwise,
+re-timing after each round. A delay cell adds about twice as much at SS as at FF, so moving the
+buffers is what aligns both corners. On a copy of r07's tree it brought the port registers from
+119.6 to 31.0 ps apart at SS and from 95.8 to 36.8 ps at FF, with 52 delay cells and 5 buffers
+moved. It has not yet run inside the flow, and the 25 ps aim is still missed. It sets the
+platform's clock-wire estimate for the repair that follows, where the tree step used M5's.
+
 ``reg_clk`` (10 ns) is local to the west zone and is asynchronous to ``clk``. In scan shift both
 clocks run at 10 ns. Scan replaces every flop except the synchronizer and reset-synchronizer flops.
 The eight ``clk`` chains are balanced within one flop and stitched by location, chain 8 covers the

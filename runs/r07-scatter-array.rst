@@ -137,3 +137,14 @@ Run r08 is the flow as committed after r07, with the M5 straps of each rail 10.8
 taken through global routing and stopped before detailed routing, since r07p showed what the grid
 change gains there. Placement read -25.5 ps, the repair after the tree met setup (+0.5 ps) and hold
 (+10.0 ps) with 2,636 hold buffers, and global routing kept 3 overflows (1,382,313 um of wire).
+
+After r08 the flow places at a density of 0.40 (r07d's setting) and runs ``flow/clock_balance.tcl``
+after the tree. Neither has been through a whole run of the flow yet.
+
+Not run
+=======
+
+No run in this record finished detailed routing, so the ECO, fill, GDS, the routed picture and
+``signoff run`` on a routed design did not run. The route timing figures rest on global-route
+parasitics. V7.M7.EN.1, which the unrouted sign-off run of r06 reported on the old grid, was not
+reproduced with the kit's deck on a window of the grid and is unconfirmed for the new one.
