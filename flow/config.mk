@@ -41,8 +41,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The crossbar is mapped to four- and six-input cells whose pins are reached on M2. At 0.60 the router
-# left 65,875 violations after its first round (run r07), at 0.40 it left 38,644 (run r07d).
+# The crossbar is mapped to four- and six-input cells whose pins are reached on M2. On the same grid,
+# 60% into its first round the router had 26,958 violations at 0.60 (run r07p) and 17,909 at 0.40 (run r07d).
 export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scatter_array.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl

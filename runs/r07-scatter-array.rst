@@ -113,8 +113,9 @@ counts compared at equal progress through the first round.
   its own, 73,081 supply shapes instead of 140,031). At 60% of the first round it had 26,958
   violations against r07's 30,785, so the stacks account for about an eighth.
 - Cell density (r07d). r07d is placed at a density of 0.40 instead of 0.60 (its own tree and
-  global route, 10 overflows), and routed with the same rebuilt grid. Its first round ended with
-  38,644 violations against r07's 65,875, in 38 minutes:
+  global route, 10 overflows), and routed with the same rebuilt grid. At 60% of the first round it
+  had 17,909 violations against r07p's 26,958, and the round ended with 38,644 (r07: 65,875) in
+  38 minutes:
 
 ::
 
