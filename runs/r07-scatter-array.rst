@@ -134,10 +134,20 @@ OA222x2 (21,300 of the 50,566 cells), whose pins are reached on M2, and in r07 a
 Run r08
 =======
 
-Run r08 is the flow as committed after r07, with the M5 straps of each rail 10.8 um apart. It was
-taken through global routing and stopped before detailed routing, since r07p showed what the grid
-change gains there. Placement read -25.5 ps, the repair after the tree met setup (+0.5 ps) and hold
-(+10.0 ps) with 2,636 hold buffers, and global routing kept 3 overflows (1,382,313 um of wire).
+Run r08 is the flow as committed after r07, with the M5 straps of each rail 10.8 um apart and the
+density still at 0.60. Placement read -25.5 ps, the repair after the tree met setup (+0.5 ps) and
+hold (+10.0 ps) with 2,636 hold buffers, and global routing kept 3 overflows (1,382,313 um of wire).
+Its detailed routing was meant to be held back while r07d routed, but a script that was to stop it
+ended only its wrapper, so both routers ran at once. The out-of-memory killer then ended r07d early
+in its second round, so r07d has no violation report with locations. r08's first round left
+60,277 violations (r07: 65,875), with the same mix, and it was stopped there:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 60277.
+    Short                0   7057    326   2132     35   1063     14    111      1     59     24     38
+    eolKeepOut           0  19977      0   4952      0   4621      0    387      0     27      0     21
+    [INFO DRT-0267] cpu time = 05:40:17, elapsed time = 00:44:37, memory = 29776.34 (MB), peak = 31663.70 (MB)
 
 After r08 the flow places at a density of 0.40 (r07d's setting) and runs ``flow/clock_balance.tcl``
 after the tree. Neither has been through a whole run of the flow yet.

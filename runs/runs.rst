@@ -37,4 +37,5 @@ r07d    832          9426cc4       1 of 2 route rounds   n/a         n/a        
 r08     832          9426cc4       detailed placement    -25.5       -0.17       not kept     n/a         n/a        not kept
 r08     832          9426cc4       clock tree, repair    +0.5        0.0         +10.0        n/a         n/a        not kept
 r08     832          9426cc4       global route          -177.8      -7.28       -100.6       3           n/a        not kept
+r08     832          9426cc4       1 of 30 route rounds  n/a         n/a         n/a          3           60,277     not kept
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
