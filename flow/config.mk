@@ -58,6 +58,10 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING AND FINISH
 # Global routing is the project's own stage (flow/global_route.tcl, ten rounds of overflow
 # removal, the rest left to the detailed router), so its settings are in that script.
-# The detailed router stops after 30 rounds, to bound the run. What it leaves is reported.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The detailed router stops after four rounds, and the ECO's router after one more, to bound the
+# run: one round took 40 to 66 minutes on this design (runs r06 and r07). What they leave is
+# reported, with a marker report after every round.
+export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
+export ECO_ROUTE_END_ITERATION = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -72,7 +72,7 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $after] cells, [expr {[dict size $after] - [dict size $before] + $removed}] added, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -75,13 +75,16 @@ grt: cts
 		test -f $(FLOW_RESULTS)/5_1_grt.odb; \
 	fi
 
+# The detailed router runs on ROUTE_CORES threads, which leaves the other cores to sign-off and
+# side runs beside it. Its results repeat at a fixed thread count.
+ROUTE_CORES ?= 7
 route: grt
-	$(ORFS) route
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
 # The ECO reads the routed database and its result replaces 5_route.odb, which the finish reads
 eco: route
 	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ -n "$$(find flow/eco.tcl $(FLOW_RESULTS)/5_3_fillcell.odb -newer $(FLOW_RESULTS)/5_4_eco.odb)" ]; then \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
