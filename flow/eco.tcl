@@ -72,7 +72,31 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $after] cells, [expr {[dict size $after] - [dict size $before] + $removed}] added, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 on a pin that lost its access point, on a net that the ECO
+# did not touch. That cell's nets then lose their wires too and the route starts again, five
+# times at most; any other error stops the stage.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+            -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
+        break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> name]} {
+        error "eco.tcl: detailed route failed: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco.tcl: detailed route failed on a pin of $name, which is not in the design: $message"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "ECO: DRT-1231 on $name, $cleared of its nets lose their wires, route attempt [expr {$attempt + 1}]"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
