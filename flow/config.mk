@@ -58,10 +58,11 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING AND FINISH
 # Global routing is the project's own stage (flow/global_route.tcl, ten rounds of overflow
 # removal, the rest left to the detailed router), so its settings are in that script.
-# The detailed router stops after four rounds, and the ECO's router after one more, to bound the
-# run: one round took 40 to 66 minutes on this design (runs r06 and r07). What they leave is
+# The detailed router and the ECO's router each run rounds 0 to 4, to bound the run.
+# In run r09 the rounds left 39,179, 10,317, 9,375, 245 and 23 violations in 90 minutes on seven
+# threads, most of the drop in round 3, so a run judged after its first rounds is misjudged. What they leave is
 # reported, with a marker report after every round.
 export DETAILED_ROUTE_END_ITERATION = 4
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
-export ECO_ROUTE_END_ITERATION = 1
+export ECO_ROUTE_END_ITERATION = 4
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

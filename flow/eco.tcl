@@ -36,10 +36,50 @@ remove_fillers
 set before [cell_state]
 
 # REPAIR
-# The global router counts overflow on the routed design too, and that must not stop the ECO
+# Setup is met on the routed design (+70.7 ps in run r09), and hold fails on the scan inputs of
+# registers whose clock branch arrives late. repair_timing was tried first: with the global
+# router's parasitics it routed again after every buffer and had not finished its first pass
+# after 40 minutes, and with placement estimates beside the extraction the session read setup
+# and hold figures that matched neither (run r09). So hold is mended here from the extracted
+# timing read once: each register data pin under the margin gets a chain of delay cells in front
+# of it, as many as its hold slack needs and its setup slack allows. Nothing is timed between the
+# insertions, so the global router is not called for each.
+set hold_margin 10.0
+set delay_cell HB4xp67_ASAP7_75t_L      ;# about 31 ps at FF and 60 ps at SS on a short net
+set delay_fast 28.0
+set delay_slow 70.0
+set setup_keep 20.0
+set plan {}
+set short 0
+foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold == "INF" || $hold >= $hold_margin} {
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    set need [expr {int(ceil(($hold_margin - $hold) / $delay_fast))}]
+    set room [expr {($setup eq "" || $setup == "INF") ? $need : int(floor(($setup - $setup_keep) / $delay_slow))}]
+    set count [expr {min($need, $room)}]
+    if {$count < $need} {
+        incr short
+    }
+    if {$count > 0} {
+        lappend plan [list [get_full_name $pin] $count]
+    }
+}
+puts "ECO: [llength $plan] register inputs under the hold margin get delay cells, $short of them fewer than they need"
+
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 5 -hold_margin 10 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+set inserted 0
+foreach entry $plan {
+    lassign $entry name count
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        incr inserted
+    }
+}
+puts "ECO: $inserted delay cells inserted"
 detailed_placement
 check_placement -verbose
 

@@ -89,7 +89,10 @@ eco: route
 		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
 
-finish: eco
+# The ECO does not finish yet (run r09: once its hold cells were in, its router counted 1.6 million
+# violations in its first round), so the finish reads the routed database unless RUN_ECO=1 is given.
+RUN_ECO ?= 0
+finish: $(if $(filter 1,$(RUN_ECO)),eco,route)
 	$(call drop_if_stale,$(FINISH_SCRIPTS),$(FLOW_WORK)/logs/asap7/cle_slice/$(FLOW_VARIANT)/6_report.log)
 	$(ORFS) finish
 

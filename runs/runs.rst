@@ -7,9 +7,11 @@ corner with 5% derates and 30 ps uncertainty, as the flow's own report gives the
 estimated parasitics). Hold is at the fast corner, before the clock tree unless the stage says otherwise. From the clock
 tree on, clocks are propagated. Overflow is the global
 router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
-The layout picture ``placed.png`` (``make picture``) is of r07. Run r04 is recorded in
+The layout pictures ``placed.png`` (``make picture``) and ``routed.png`` (``make routed-picture``)
+are of r09. Run r04 is recorded in
 ``r04-first-route.rst``, runs r05 and r06 in ``r06-route.rst``, runs r07 and r08 and their side runs
-(r07b, r07d, r07p) in ``r07-scatter-array.rst``. The RTL column names the RTL commit. The flow of r07
+(r07b, r07d, r07p) in ``r07-scatter-array.rst``, run r09 and its side runs (r09w, r09m, r09n) in
+``r09-first-routed.rst``. The RTL column names the RTL commit. The flow of r07
 is commit c9e03b5. Global-route figures are the
 stage's own, with both corners in one session. For r06 a session of its own read +9.3 ps.
 
@@ -38,4 +40,12 @@ r08     832          9426cc4       detailed placement    -25.5       -0.17      
 r08     832          9426cc4       clock tree, repair    +0.5        0.0         +10.0        n/a         n/a        not kept
 r08     832          9426cc4       global route          -177.8      -7.28       -100.6       3           n/a        not kept
 r08     832          9426cc4       1 of 30 route rounds  n/a         n/a         n/a          3           60,277     not kept
+r09     832          9426cc4       detailed placement    +19.5       0.0         not kept     n/a         n/a        not kept
+r09     832          9426cc4       clock tree, repair    +5.9        0.0         +10.0        n/a         n/a        7,392 um2
+r09     832          9426cc4       global route          -196.5      -9.62       -102.3       3           n/a        7,392 um2
+r09     832          9426cc4       5 of 5 route rounds   n/a         n/a         n/a          3           23         7,392 um2
+r09w    832          9426cc4       global route          -298.1      -38.0       -165.4       24          n/a        not kept
+r09m    832          9426cc4       global route          not run     not run     not run      4           n/a        7,392 um2
+r09n    832          9426cc4       detailed placement    +30.5       not kept    not kept     n/a         n/a        not kept
+r09n    832          9426cc4       global route          -169.3      -11.3       -53.6        3           n/a        not kept
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============

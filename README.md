@@ -5,24 +5,26 @@ occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's ed
 SRAM banks (`fakeram7_256x256`) and ORs the bitmaps into one result bit per roadmap edge, which leave
 on the east edge as 256-bit beats. The block is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Placed layout of run r07, cells coloured by unit, SRAMs hatched](runs/placed.png)
+![Routed layout of run r09, cells coloured by unit, SRAMs hatched](runs/routed.png)
 
-Placed layout of run r07 (RTL commit 9426cc4, flow commit c9e03b5): the eight SRAMs on the south
-edge in four pairs, the scatter's accumulators (red) on their grid of 64 bands and 26 columns, the
-crossbar's gates (grey) in the middle of the grid, the banks' read registers (blue) along the
-scatter, ingest and window (green and cyan) in the north channel, the load path (purple) and the
-register port (brown) in the west. The west and east zones are nearly empty.
+Routed layout of run r09 (RTL commit 9426cc4, flow commits a269450 to placement and 739a686 for
+routing), drawn by `make routed-picture` from the final database; the picture shows the cells, not
+the wires. The eight SRAMs stand on the south edge in four pairs, the scatter's accumulators (red)
+on their grid of 64 bands and 26 columns, the crossbar's gates (grey) filling the scatter, the banks'
+read registers (blue) along its sides, ingest and window (green and cyan) in the north channel, the
+load path (purple) and the register port (brown) in the west. The placed picture is
+`runs/placed.png`.
 
-The block is **not signed off**. The RTL, its testbench and reference model, the constraints and
-the flow to GDS are in place, but no run has yet finished detailed routing, so there is no routed
-database, no GDS to judge and no verdict on a routed design. Run r07 fixed the scatter's
-accumulators on a grid before placement, which cut the wires across the middle of the strip by
-about a third and the hold buffers by half, and it routed globally with 6 overflows. Its detailed
-routing still left 65,875 violations after the first round, as many as r06, mostly on M2 to M4
-where the cells' pins are reached. Side runs point at the cell density of the crossbar. A `signoff`
-run on r06's unrouted database passed the function checks and placement, macros, grid, size,
-equivalence, the RTL match and gate-level simulation. The clock tree misses the plan's skew and
-insertion aims. Open items stand in `signoff/pending`.
+The block is **not signed off**. Run r09 is the first to reach a routed GDS: its detailed router
+finished five rounds with 23 violations left, and `signoff run` judged the routed design in both
+modes and every corner. The verdict is SIGNOFF FAIL (after the stale pending rows were removed,
+the second run's verdict is in `runs/r09-first-routed.rst`). Function, equivalence, the RTL match,
+gate-level simulation, structure, crossings, placement, macros, grid, DRC on the sampled windows,
+power, parasitics and the constraint checks pass. Open: 23 router leftovers with 4 shorts (routing,
+LVS), setup -111 ps at SS and hold -103 ps at FF (scan inputs where the chains cross branches of
+the clock tree), 652 pins over the slew limit, port-register skew and four clock pins' slew, and
+static IR drop of 3.3% on VDD. The ECO stage that should mend the timing does not finish yet, so
+the finish runs without it. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -39,20 +41,21 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 21094e6 |
 | first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 21094e6 |
 | continuation after its parent | at most 6 cycles | 4 | bench run chains, 21094e6 |
-| placed cells | about 50,000 | 50,566 after the tree, taps and SRAMs not counted | r07 |
-| utilization at the start | 46% | 44.3% after placement | r07, `make check-placed` |
-| outline | about 5:1 | 571.05 x 114.21 um core (5.00:1) | r07 |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +0.3 ps after the tree and repair (flow) | r07 (not sign-off timing) |
-| hold at FF, 8 ps | at least 0 | +10 ps after hold repair, 2,538 hold buffers (flow) | r07 (not sign-off timing) |
-| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 149.7 ps, 611.4 ps at SS | r07, `make check-clock` (fails) |
-| SLVT share | at most 28% of cells | 7.3% | r04, `make check-vt` |
-| global route overflow | none | 6 with the platform's reserves (541 in r04) | r07, commit c9e03b5 |
-| static IR drop | under 2% per rail | not run | |
-| detailed routing | no violations | 65,875 after the first of 30 rounds, stopped | r07, commit c9e03b5 |
-| DRC | clean | not run on a routed GDS; the power grid's M6.W.2 is cleared in the kit's deck on a window (r07 grid) | r06 unrouted sign-off run, 75b064d; c9e03b5 |
-| LVS, sign-off timing | clean | not run on a routed design | |
-| sign-off function and logic checks | pass | pass on the unrouted database, structure and crossings once their entries were added | r06 unrouted sign-off run, 75b064d; structure and crossings 33fa442 |
-| bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r06 unrouted sign-off run, 75b064d |
+| placed cells | about 50,000 | 54,317 after the tree and its hold buffers, taps, fill and SRAMs not counted | r09, `make check-vt` on the final database |
+| utilization at the start | 46% | 45.6% with every standard cell, 43.4% without the cells inserted for timing | r09, `make check-utilization` on the final database |
+| outline | about 5:1 | 571.05 x 114.21 um core (5.00:1) | r09 |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -111.1 ps (158 endpoints), output setup -145.5 ps (132) | r09 sign-off run |
+| hold at FF, 8 ps | at least 0 | -103.3 ps (443 endpoints, scan inputs) | r09 sign-off run |
+| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 186.2 ps, 743.1 ps at SS | r09, `make check-clock` on the final database (fails) |
+| SLVT share | at most 28% of cells | 7.4% | r09, `make check-vt` |
+| global route overflow | none | 3 with the platform's reserves | r09, flow commit a269450 |
+| static IR drop | under 2% per rail | 3.27% on VDD, 2.04% on VSS | r09 sign-off run |
+| detailed routing | no violations | 23 after five rounds (39,179 after the first) | r09, flow commit 739a686 |
+| DRC | clean | pass on the 140 of 696 windows that the deck drew; 55,247 markers in 16 rules that stock blocks break are not judged | r09 sign-off run |
+| LVS | clean | 4 shorts from the router's leftovers | r09 sign-off run |
+| sign-off function and logic checks | pass | pass on the routed design: equivalence, RTL match, gate-level simulation, structure, crossings | r09 sign-off run |
+| own checks on the final netlist | pass | scan shift of all nine chains and the SRAM enables, four-state reset: pass | r09, `make check-scan`, `make check-xprop` |
+| bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r09 sign-off run |
 
 ## What the project needs
 
@@ -69,7 +72,7 @@ sign-off timing.
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
-| `make finish` | clock tree, routing, the timing ECO (`flow/eco.tcl`, not yet run on a routed database), fill and GDS |
+| `make finish` | clock tree, routing, fill and GDS; with `RUN_ECO=1` also the timing ECO (`flow/eco.tcl`), which does not finish yet (run r09) |
 | `make views` | hand-off views: GDS, netlist, LEF, a Liberty model and SPEF for each corner, the func SDC |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
 | `make signoff` | all of the above from a clean checkout, then the full `signoff run` |
