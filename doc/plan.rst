@@ -678,3 +678,15 @@ Sign-off
 ========
 
 We harden no partition, and the block is flat, so sign-off's timing is the flat timing.
+
+The detailed router runs rounds 0 to 4 and stops there; what it leaves is reported and judged by
+the routing and LVS checks. Most of its work is done in round 3, so a run is judged at the end of
+its rounds, not after the first. A timing ECO on the routed database (``flow/eco.tcl``) is to mend
+the last setup and hold misses from extracted timing and reroute only the nets it touches. It does
+not finish yet (run r09), so ``make finish`` runs without it unless ``RUN_ECO=1`` is given.
+
+Run r09's hold misses at FF are scan inputs where a chain passes from a register on a gated branch
+of the tree to one on the free-running branch. On the worst path the capture register's clock
+passes nine delay buffers that the tree builder put at the root of the free-running branch and
+arrives 148 ps after the launch register's. The planned trunk with delay-matched taps, or chains
+kept within one branch, is the fix to try before more hold cells.

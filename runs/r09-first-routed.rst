@@ -185,3 +185,62 @@ Three versions of the ECO ran on r09's routed database, and none finished:
 
 The finish therefore ran on the routed database as the router left it, without the ECO, and the
 hold misses stand.
+
+Finish and own checks
+=====================
+
+The finish (fill, final report, GDS merge) ran on the routed database as the router left it.
+On the final database and netlist:
+
+- ``make check-scan``: all nine chains shift (eight ``clk`` chains of 541 and 542 stages, the
+  ``reg_clk`` chain of 46), 4,378 of 4,378 scan flops on the chains, no SRAM enabled while
+  shifting: ``SCAN PASS``.
+- ``make check-xprop``: no control output unknown after reset, ``XPROP PASS``.
+- ``make check-vt``: SLVT 7.4% of 54,317 cells; ``make check-utilization``: 45.6% (43.4% without
+  the cells inserted for timing).
+- ``make check-clock`` with the final SPEF, one corner a session:
+
+::
+
+    clk       4338 flops, insertion 557.0 to 743.1 ps (mean 633.2), skew 186.2 ps (aims: insertion under 350, skew under 50)
+    clk          8 SRAM clock pins, 574.9 to 635.3 ps, mean -21.1 ps from the mean of the clk flops
+    clk       2055 port registers, -22.5 to +78.8 ps from the mean of every clk flop, 101.4 ps apart (aim under 25)
+    clk       4338 flops, insertion 357.5 to 539.7 ps (mean 412.7), skew 182.2 ps (aims: insertion under 350, skew under 50)
+    clk          8 SRAM clock pins, 388.8 to 413.9 ps, mean -7.1 ps from the mean of the clk flops
+    clk       2055 port registers, -8.9 to +61.6 ps from the mean of every clk flop, 70.5 ps apart (aim under 25)
+
+The first four lines are SS and the last three FF. The balance script's 38.9 ps on the tree's
+estimates became 101.4 ps on the routed clock.
+
+Sign-off
+========
+
+``signoff run signoff/cle_slice.toml -j 8 --out build/signoff/full --record`` ran twice on the
+same database. The first run failed every check whose pending row no longer matched a miss (the
+rows written while no routed database existed); those rows were removed, the open rows were
+rewritten with r09's figures, and the second run gave the verdict below and ``runs/signoff.csv``.
+Both took about half an hour on eight cores. The second run, on commit adfe316:
+
+::
+
+    SIGNOFF OPEN cle_slice (not signed off): 22 passed; open: routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open items:
+
+::
+
+    fail setup/func/SS: -0.11109 ns (at least 0), gen_bank[3].u_bank.read_valid$_SDFF_PN0_/QN to u_scatter.gen_gate_buffer[0].gen_gate_group[1].u_clock_gate.u_icg/ENA; 158 of 10930 endpoints miss, by 3.576 ns in all
+    fail output_setup/func/SS: -0.14548 ns (at least 0), u_readout.beat_select[0]$_SDFFE_PN0P_/QN to result_data[27]; 132 of 293 endpoints miss, by 5.663 ns in all
+    fail hold/func/FF: -0.10331 ns (at least 0), gen_bank[2].u_bank.read_row[48]$_DFF_P_/QN to gen_bank[0].u_bank.read_row[111]$_DFF_P_/SI; 443 of 10925 endpoints miss, by 10.81 ns in all
+    fail slew/func/SS: 652 pins over; worst gen_bank[7].u_bank.read_row[105]$_DFF_P_/D 0.6195 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.086999 ns (at most 0.05555), u_register_port.row_drop_count[11]$_SDFF_PN0_/CLK at 0.7202, mean 0.6332; 132 of 2060 port registers over
+    fail slew/func/TT: 320.49 ps (at most 60), gen_bank[0].u_bank.read_row[211]$_DFF_P_/CLK; 4 of 4388 pins over
+    fail drop/VDD: 3.274 % (at most 2), 22.9 mV at clkbuf_regs_0_clk (174.96, 62.91)
+    fail drop/VSS: 2.0364 % (at most 2), 14.3 mV at hold29823 (165.915, 65.88)
+    fail shorts: 4 shorts: _22059_ to net24190 on M2 at 326.517 78.993 um, net19744 to net25616 on M2 at 326.599 78.957 um, net19625 to net26136 on M2 at 326.835 79.695 um, VDD to _12509_ on M3 at 283.409 47.250 um
+
+The hold misses in shift mode equal those in func mode, since the flow's SDC leaves the scan
+enable free. The slew misses are the read data of the SRAMs to the read registers (bank 7's worst),
+which no repair after routing has touched. DRC passed on the 140 of 696 windows that the deck drew
+(``--seed`` draws others); 55,247 markers lie in 16 rules that stock blocks break too and are not
+judged.

@@ -17,8 +17,8 @@ load path (purple) and the register port (brown) in the west. The placed picture
 
 The block is **not signed off**. Run r09 is the first to reach a routed GDS: its detailed router
 finished five rounds with 23 violations left, and `signoff run` judged the routed design in both
-modes and every corner. The verdict is SIGNOFF FAIL (after the stale pending rows were removed,
-the second run's verdict is in `runs/r09-first-routed.rst`). Function, equivalence, the RTL match,
+modes and every corner: `SIGNOFF OPEN cle_slice (not signed off): 22 passed; open: routing, ir,
+lvs, slack, clocks, electrical` (commit adfe316, figures in `runs/signoff.csv`). Function, equivalence, the RTL match,
 gate-level simulation, structure, crossings, placement, macros, grid, DRC on the sampled windows,
 power, parasitics and the constraint checks pass. Open: 23 router leftovers with 4 shorts (routing,
 LVS), setup -111 ps at SS and hold -103 ps at FF (scan inputs where the chains cross branches of
@@ -44,18 +44,18 @@ sign-off timing.
 | placed cells | about 50,000 | 54,317 after the tree and its hold buffers, taps, fill and SRAMs not counted | r09, `make check-vt` on the final database |
 | utilization at the start | 46% | 45.6% with every standard cell, 43.4% without the cells inserted for timing | r09, `make check-utilization` on the final database |
 | outline | about 5:1 | 571.05 x 114.21 um core (5.00:1) | r09 |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -111.1 ps (158 endpoints), output setup -145.5 ps (132) | r09 sign-off run |
-| hold at FF, 8 ps | at least 0 | -103.3 ps (443 endpoints, scan inputs) | r09 sign-off run |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -111.1 ps (158 endpoints), output setup -145.5 ps (132) | r09 sign-off run, adfe316 |
+| hold at FF, 8 ps | at least 0 | -103.3 ps (443 endpoints, scan inputs) | r09 sign-off run, adfe316 |
 | clock skew and insertion (plan's aims) | 50 ps, 350 ps | 186.2 ps, 743.1 ps at SS | r09, `make check-clock` on the final database (fails) |
 | SLVT share | at most 28% of cells | 7.4% | r09, `make check-vt` |
 | global route overflow | none | 3 with the platform's reserves | r09, flow commit a269450 |
-| static IR drop | under 2% per rail | 3.27% on VDD, 2.04% on VSS | r09 sign-off run |
+| static IR drop | under 2% per rail | 3.27% on VDD, 2.04% on VSS | r09 sign-off run, adfe316 |
 | detailed routing | no violations | 23 after five rounds (39,179 after the first) | r09, flow commit 739a686 |
-| DRC | clean | pass on the 140 of 696 windows that the deck drew; 55,247 markers in 16 rules that stock blocks break are not judged | r09 sign-off run |
-| LVS | clean | 4 shorts from the router's leftovers | r09 sign-off run |
-| sign-off function and logic checks | pass | pass on the routed design: equivalence, RTL match, gate-level simulation, structure, crossings | r09 sign-off run |
+| DRC | clean | pass on the 140 of 696 windows that the deck drew; 55,247 markers in 16 rules that stock blocks break are not judged | r09 sign-off run, adfe316 |
+| LVS | clean | 4 shorts from the router's leftovers | r09 sign-off run, adfe316 |
+| sign-off function and logic checks | pass | pass on the routed design: equivalence, RTL match, gate-level simulation, structure, crossings | r09 sign-off run, adfe316 |
 | own checks on the final netlist | pass | scan shift of all nine chains and the SRAM enables, four-state reset: pass | r09, `make check-scan`, `make check-xprop` |
-| bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r09 sign-off run |
+| bench, coverage, mutants | `signoff` bars | pass (coverage 90% lines and branches in CI) | r09 sign-off run, adfe316 |
 
 ## What the project needs
 
