@@ -137,8 +137,37 @@ r09n synthesizes with OA33 and OA222 in the don't-use list as well and is otherw
 Synthesis gave 50,088 cells against 47,474, with 0.7% more cell area. Detailed placement read
 +30.5 ps, the repair after the tree used 1,635 hold buffers (r09: 3,785), and global routing kept
 3 overflows with 1,329,554 um of wire (r09: 1,340,489) and read -169.3 ps setup and -53.6 ps hold
-with both corners in one session. It has not been through the detailed router, so the flow keeps
-the full cell set until a router run shows the gain.
+with both corners in one session. Its detailed router (same settings as r09, seven threads)
+finished with no violation in 63 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 33985.
+    [INFO DRT-0267] cpu time = 02:19:39, elapsed time = 00:20:52, memory = 29184.68 (MB), peak = 31066.33 (MB)
+    [INFO DRT-0199]   Number of violations = 7966.
+    [INFO DRT-0267] cpu time = 02:15:48, elapsed time = 00:20:21, memory = 29136.68 (MB), peak = 32411.94 (MB)
+    [INFO DRT-0199]   Number of violations = 6600.
+    [INFO DRT-0267] cpu time = 01:33:22, elapsed time = 00:14:13, memory = 28299.07 (MB), peak = 32411.94 (MB)
+    [INFO DRT-0199]   Number of violations = 109.
+    [INFO DRT-0267] cpu time = 00:46:38, elapsed time = 00:07:30, memory = 26100.83 (MB), peak = 32411.94 (MB)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 06:57:44, elapsed time = 01:03:24, memory = 24828.64 (MB), peak = 32411.94 (MB)
+
+==============  ===========  ===========
+round           r09          r09n
+==============  ===========  ===========
+0               39,179       33,985
+1               10,317       7,966
+2               9,375        6,600
+3               245          109
+4               23           0
+time            90 min       63 min
+==============  ===========  ===========
+
+r09n went no further than the router: no ECO, finish or sign-off ran on it, and the committed
+flow still synthesizes with OA33 and OA222. Taking them out of synthesis is the next change to
+the flow, with a whole run and a sign-off run behind it.
 
 Timing on the routed design
 ===========================

@@ -48,4 +48,5 @@ r09w    832          9426cc4       global route          -298.1      -38.0      
 r09m    832          9426cc4       global route          not run     not run     not run      4           n/a        7,392 um2
 r09n    832          9426cc4       detailed placement    +30.5       not kept    not kept     n/a         n/a        not kept
 r09n    832          9426cc4       global route          -169.3      -11.3       -53.6        3           n/a        not kept
+r09n    832          9426cc4       5 of 5 route rounds   n/a         n/a         n/a          3           0          not kept
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============

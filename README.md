@@ -24,7 +24,9 @@ power, parasitics and the constraint checks pass. Open: 23 router leftovers with
 LVS), setup -111 ps at SS and hold -103 ps at FF (scan inputs where the chains cross branches of
 the clock tree), 652 pins over the slew limit, port-register skew and four clock pins' slew, and
 static IR drop of 3.3% on VDD. The ECO stage that should mend the timing does not finish yet, so
-the finish runs without it. Open items stand in `signoff/pending`.
+the finish runs without it. A side run that keeps OA33 and OA222 out of synthesis (r09n) routed
+with no violation in 63 minutes; the flow has not taken that change yet. Open items stand in
+`signoff/pending`.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
