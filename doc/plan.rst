@@ -810,13 +810,14 @@ The copy is made again only when the SHA-256 sums of those files and of the patc
 Verification of the abort revision
 ----------------------------------
 
-The patched testbench keeps the base's eleven runs and adds ``+test=abort``, which aborts a chained
+The patched testbench keeps the base's thirteen runs and adds ``+test=abort``, which aborts a chained
 frame 0 to 21 cycles after its beat (rows in every stage), aborts on every beat of a six-beat frame
 with and without the frame end, with no frame active, back to back, under result backpressure and
 readout of the other buffer, beside loader streams, register reads and both resets, and in 48
-random frames. On the patched RTL all twelve runs pass, with ``abort_accept_cycles`` 3 over 132
-aborts and the base's figures unchanged. On the base RTL the abort run fails with 731 misses, and
-the eleven base runs pass. The window unit bench is not patched, so it runs the abort revision's
+random frames. On the patched RTL all fourteen runs pass, with ``abort_accept_cycles`` 3 over 178
+aborts and the base's figures unchanged. On the base RTL the abort run failed with 731 misses while
+the base runs passed; that was run before ``crossbar`` and ``window_fill`` were added, and has not
+been repeated with them. The window unit bench is not patched, so it runs the abort revision's
 window with ``abort_clear`` tied low, as the base.
 
 The patched model runs the report of section Reference model figures with three more figures. With
@@ -875,6 +876,12 @@ reset_matrix        each reset at its minimum length, alone and together, in eac
 table_errors        over-long chain and bad group index
 backpressure        ``result_ready`` low at random
 registers           register map, counter writes against events
+crossbar            every crossbar term alone: each frame reads one row in every bank, and the
+                    segments' groups and mask quarters give each result bit at most one term,
+                    in both buffers
+window_fill         11 frames that fill the skid buffer while continuations hold banks, with
+                    repeated lanes and idle gaps, each alone in both buffers, every accept cycle
+                    and the first-beat latency against the reference model
 ==================  ===========================================================================
 
 The issue window's unit bench (``tests/window/cle_issue_window_tb.sv``, ``make test-window``)
@@ -887,6 +894,28 @@ their figures from the reference model. Of 57 single faults placed in the networ
 lower output turned to OR, or either OR input stuck at 0), 4 still pass every run, at comparators 13
 and 18. They act only with six or more entries free and as many lanes pending, and no frame found so
 far shows them. They are not proved equivalent.
+
+Six draws of sign-off's mutants check on the abort revision left survivors only on lines that the
+base already has. The runs ``crossbar`` and ``window_fill`` were written for them, and each kills
+its mutant when the mutation is made by hand in a copy of the RTL: the crossbar's single terms
+(``cle_scatter``), the take-count and lane-left terms of the ingest (``cle_ingest``), and the rank,
+fill and blocker terms of the window (``cle_issue_window``), 16 in all. Eleven stay, judged
+equivalent at the ports by reading the logic, not proved:
+
+- ``cle_ingest``, a take of all eight or all seven pending lanes. The mutant raises
+  ``frame_entered`` early or turns the skid buffer's head while it is empty, and readout keeps
+  frame order, so no result changes.
+- ``cle_bank``, bit 1 of ``issue_depth`` or ``read_depth`` inverted. At 832 edges the depth runs
+  0, 3, 2, 1, 4, so a chain still ends after its sixth row with the same error count. At 1,280
+  edges both would show, and the first at 1,024.
+- ``cle_bank`` and ``cle_issue_window``, the frame of an issue or grant without a read. It is read
+  only with a read.
+- ``cle_register_port``, an acknowledge up to one ``reg_clk`` cycle early (within the six-edge
+  bound), fields taken again while ``reg_req`` stays high, and a request sent twice before the
+  acknowledge. They show only with a host or a clock ratio that the interface specification does
+  not allow, or as a repeated read or write of the same value.
+- ``cle_reset_synchronizer``, the bridge's reset held inactive. The bridge's ``clk`` half then
+  follows the handshake, and an access is made whole or not at all, as the reset rules allow.
 
 =====  =============================================================================
 case   kind of test

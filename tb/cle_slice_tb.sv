@@ -2422,6 +2422,185 @@ module cle_slice_tb;
     expect_counters("end of backpressure");
   endtask
 
+  // WINDOW FILL
+  // Frames whose beats pile up in the skid buffer while continuations hold banks, so that the window takes
+  // up to eight lanes at once across both beats, with duplicate lanes and idle gaps. A lane is a bank digit and
+  // a chain length in rows, "=k" repeats lane k of its beat, and "+g:" puts g idle cycles before a beat. Voxel
+  // n of a (bank, rows) pair in a frame has primary row 8 x (rows - 1) + n mod 8. The accept cycles and the
+  // first-beat latency come from the reference model, each frame alone from idle, run in model/ as
+  //   python3 -c 'import cle_model as m, sys
+  //   for text in sys.argv[1:]:
+  //       table = [[0] * 256 for _ in range(8)]; used = {}; spare = [0] * 8; frame = []; gaps = []
+  //       for beat in text.split():
+  //           gap, _, beat = beat.rpartition(":"); gaps.append(int(gap or 0)); lanes = []
+  //           for a, b in zip(beat[::2], beat[1::2]):
+  //               if a == "=": lanes.append(lanes[int(b)]); continue
+  //               k = used[a + b] = used.get(a + b, -1) + 1; row = 8 * int(b) - 8 + k % 8
+  //               lanes.append(row << 3 | int(a) ^ row & 7 ^ row >> 3)
+  //               for depth in range(int(b)):
+  //                   link = spare[int(a)] if depth < int(b) - 1 else None; spare[int(a)] += link is not None
+  //                   table[int(a)][row] = m.encode_row([], link); row = 128 + (link or 0)
+  //           frame.append(tuple(lanes))
+  //       r = m.run_slice(m.Slice(table=table), [frame], idle=lambda i, k: gaps[k]); accepts = r["accept_cycles"]
+  //       print(text, *[c - accepts[0] for c in accepts], r["first_beat"][0] - r["last_accept"][0])' "5352=153 ..." ...
+  function automatic beat_list_t fill_frame(input string text, output int_list_t gaps, output int_list_t voxels,
+                                            output int_list_t rows);
+    beat_list_t beats;
+    int used [BANKS][CHAIN_ROWS + 1];
+    int lane;
+    int gap;
+    int lanes [4];
+    foreach (used[b, r])
+      used[b][r] = 0;
+    lane = 0;
+    gap = 0;
+    for (int c = 0; c < text.len(); c += 2) begin
+      if (text[c] == " ") begin
+        c--;
+      end
+      else if (text[c] == "+") begin
+        gap = int'(text[c + 1] - "0");
+        c++;
+      end
+      else begin
+        if (text[c] == "=") begin
+          lanes[lane] = lanes[int'(text[c + 1] - "0")];
+        end
+        else begin
+          int bank;
+          int length;
+          bank = int'(text[c] - "0");
+          length = int'(text[c + 1] - "0");
+          lanes[lane] = stimulus::voxel_at(bank, 8 * (length - 1) + used[bank][length] % 8);
+          used[bank][length]++;
+          voxels.push_back(lanes[lane]);
+          rows.push_back(length);
+        end
+        lane++;
+        if (lane == 4) begin
+          beats.push_back(stimulus::pack(lanes[0], lanes[1], lanes[2], lanes[3]));
+          gaps.push_back(gap);
+          lane = 0;
+          gap = 0;
+        end
+      end
+    end
+    return beats;
+  endfunction
+
+  task automatic run_window_fill();
+    string frames [11];
+    string accepts [11];
+    int latencies [11];
+    bit installed [1024];
+    beat_list_t beats [11];
+    int_list_t gaps [11];
+    watchdog_cycles = 30000;
+    power_on();
+    frames = '{"55016445 73321372 14252531 23430271 33040113 51753175 +4:05444272 21723432 14640551 44734563 15245161",
+               "35457252 +5:55717324 +1:55133364 +5:05735311 33533452 01140304 21543431 51740204 11532144 +1:23244171 +3:15425561 24740265",
+               "13156514 53644104 04627253 +1:44530202 54036335 72321354 35121113 15151122 65643151 +2:43351331 03623364 43123271",
+               "15145362 75440263 34533133 64343134 11052121 +4:44442245 33214223 01155145 25136303 34455563 11521411 73626531",
+               "55432171 +5:45440341 32642224 43522122 33217255 32134525 +2:31220375 03521242 72134251 24527265 35743101",
+               "55032171 +5:32014511 73337553 +4:72521122 33214155 32133334 31222525 +2:15125342 61714145 61624553 31047234 +1:14015562",
+               "55222133 +5:45750351 32642224 43522122 33217555 32136223 +2:25524473 03431235 15352102 32544554 72334275 33733542",
+               "5352=153 5152=152 51535253 51=05152 515253=2 +1:5252=153 51525351 +3:52535251",
+               "02=0=001 +2:02030151 03731213 027113=1 +3:11=00201 +2:01010252 0213=0=0 11530113",
+               "52741315 75313252 +2:75731352 23034563 +3:4361=062 02441104 34440455",
+               "32746215 +1:04734503 15153143 75126464 11536421 +3:63616212 73115123 62315261 +1:64046541 +4:55512122 24437233"};
+    accepts = '{"0 1 2 3 4 5 10 11 12 13 14", "0 6 8 14 15 16 17 18 20 22 26 27", "0 1 2 4 5 6 7 8 10 15 17 19",
+                "0 1 2 3 4 9 10 11 12 14 15 16", "0 6 7 8 9 10 13 14 15 16 18", "0 6 7 12 13 14 15 18 19 20 22 24",
+                "0 6 7 8 9 10 13 14 15 16 18 19", "0 1 2 3 4 10 17 21", "0 3 4 5 9 12 13 14", "0 1 4 5 9 10 11",
+                "0 2 3 4 5 9 10 11 13 18 21"};
+    latencies = '{28, 27, 24, 32, 22, 23, 36, 39, 17, 22, 29};
+    installed = '{default: 0};
+    foreach (frames[k]) begin
+      int_list_t frame_gaps;
+      int_list_t voxels;
+      int_list_t rows;
+      beats[k] = fill_frame(frames[k], frame_gaps, voxels, rows);
+      gaps[k] = frame_gaps;
+      foreach (voxels[n])
+        if (!installed[voxels[n]]) begin
+          install_marked_chain(voxels[n], rows[n], 0);
+          installed[voxels[n]] = 1;
+        end
+    end
+    wait_loads(8000);
+
+    // each frame alone, once in each buffer
+    foreach (frames[k])
+      for (int pass = 0; pass < 2; pass++) begin
+        int tag;
+        string seen;
+        stage = $sformatf("window fill frame %0d, pass %0d", k, pass);
+        accept_log.delete();
+        log_accepts = 1;
+        tag = add_frame(beats[k], gaps[k], -1);
+        frame_exact[tag] = latencies[k];
+        wait_frames(400);
+        log_accepts = 0;
+        seen = "";
+        foreach (accept_log[n])
+          seen = {seen, (n == 0) ? "" : " ", $sformatf("%0d", accept_log[n] - accept_log[0])};
+        if (seen != accepts[k])
+          miss($sformatf("beats accepted in cycles %s after the first, specified %s", seen, accepts[k]));
+        wait_cycles(8);
+      end
+    stage = "";
+    expect_counters("end of the window fill frames");
+  endtask
+
+  // CROSSBAR
+  // Each frame reads one row in every bank. Segment s (three per bank, bank-major) of frame (f, q) carries
+  // group (s + f) mod GROUPS, and two segments that share a group take different quarters of the mask. Each
+  // result bit then has at most one term in the crossbar, and over the frames every term of every buffer is
+  // seen alone.
+  function automatic logic [63:0] quarter_mask(int quarter);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++)
+      mask[i] = (i % 4 == quarter);
+    return mask;
+  endfunction
+
+  task automatic run_crossbar();
+    beat_list_t frames [$];
+    watchdog_cycles = 20000;
+    power_on();
+    for (int f = 0; f < GROUPS; f++)
+      for (int q = 0; q < 4; q++) begin
+        int voxels [BANKS];
+        beat_list_t beats;
+        for (int b = 0; b < BANKS; b++) begin
+          logic [69:0] segments [3];
+          voxels[b] = stimulus::voxel_at(b, 4 * f + q);
+          for (int k = 0; k < 3; k++) begin
+            int s;
+            s = 3 * b + k;
+            segments[k] = stimulus::segment(1'b1, (s + f) % GROUPS, quarter_mask((q + s / GROUPS) % 4));
+          end
+          queue_row(b, voxels[b] >> 3, stimulus::make_row(segments[0], segments[1], segments[2], 1'b0, 0));
+        end
+        beats.push_back(stimulus::pack(voxels[0], voxels[1], voxels[2], voxels[3]));
+        beats.push_back(stimulus::pack(voxels[4], voxels[5], voxels[6], voxels[7]));
+        frames.push_back(beats);
+      end
+    wait_loads(4000);
+
+    // every frame once in each buffer, two frames in flight at a time
+    stage = "first pass";
+    foreach (frames[k])
+      void'(send(frames[k], -1));
+    wait_frames(2000);
+    stage = "second pass, buffers swapped";
+    void'(send(single(frames[0][0]), -1));
+    foreach (frames[k])
+      void'(send(frames[k], -1));
+    wait_frames(2000);
+    stage = "";
+    expect_counters("end of the crossbar frames");
+  endtask
+
   // REGISTERS
   task automatic run_registers();
     logic [7:0] addresses [$];
@@ -2622,6 +2801,8 @@ module cle_slice_tb;
       "table_errors": seed = 9;
       "backpressure": seed = 10;
       "registers": seed = 11;
+      "crossbar": seed = 13;
+      "window_fill": seed = 14;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2640,6 +2821,8 @@ module cle_slice_tb;
       "table_errors": run_table_errors();
       "backpressure": run_backpressure();
       "registers": run_registers();
+      "crossbar": run_crossbar();
+      "window_fill": run_window_fill();
       default: miss($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(20);
