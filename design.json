@@ -27,7 +27,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers", "+test=crossbar", "+test=window_fill"]
+    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cle_model.py",

@@ -810,14 +810,14 @@ The copy is made again only when the SHA-256 sums of those files and of the patc
 Verification of the abort revision
 ----------------------------------
 
-The patched testbench keeps the base's thirteen runs and adds ``+test=abort``, which aborts a chained
+The patched testbench keeps the base's eleven runs and adds ``+test=abort``, which aborts a chained
 frame 0 to 21 cycles after its beat (rows in every stage), aborts on every beat of a six-beat frame
 with and without the frame end, with no frame active, back to back, under result backpressure and
 readout of the other buffer, beside loader streams, register reads and both resets, and in 48
-random frames. On the patched RTL all fourteen runs pass, with ``abort_accept_cycles`` 3 over 178
+random frames. On the patched RTL all twelve runs pass, with ``abort_accept_cycles`` 3 over 178
 aborts and the base's figures unchanged. On the base RTL the abort run failed with 731 misses while
-the base runs passed; that was run before ``crossbar`` and ``window_fill`` were added, and has not
-been repeated with them. The window unit bench is not patched, so it runs the abort revision's
+the base runs passed; that was run before the crossbar and window-filling passes were added, and has not
+been repeated with the added passes. The window unit bench is not patched, so it runs the abort revision's
 window with ``abort_clear`` tied low, as the base.
 
 The patched model runs the report of section Reference model figures with three more figures. With
@@ -863,9 +863,14 @@ run                 content
 workload            sustained hashed and cluttered frames, ``hashed_voxels_per_cycle``,
                     ``cluttered_voxels_per_cycle``, ``first_beat_latency_cycles``, activity for
                     power
-hashed_short        16 hashed frames of 4 beats, rate against the model
+hashed_short        16 hashed frames of 4 beats, rate against the model; then every crossbar
+                    term alone: each frame reads one row in every bank, and the segments' groups
+                    and mask quarters give each result bit at most one term, in both buffers
 back_to_back        back-to-back one-beat and padded one-voxel frames, isolated frames, an end
-                    beat after 4 to 8 idle cycles
+                    beat after 4 to 8 idle cycles; then 11 frames that fill the skid buffer while
+                    continuations hold banks, with repeated lanes and idle gaps, each alone in
+                    both buffers, every accept cycle and the first-beat latency against the
+                    reference model
 chains              cluttered frames with chains, a short frame behind a full chain,
                     continuation latency
 loader_traffic      loader writes to the banks of a cluttered frame in flight
@@ -876,12 +881,6 @@ reset_matrix        each reset at its minimum length, alone and together, in eac
 table_errors        over-long chain and bad group index
 backpressure        ``result_ready`` low at random
 registers           register map, counter writes against events
-crossbar            every crossbar term alone: each frame reads one row in every bank, and the
-                    segments' groups and mask quarters give each result bit at most one term,
-                    in both buffers
-window_fill         11 frames that fill the skid buffer while continuations hold banks, with
-                    repeated lanes and idle gaps, each alone in both buffers, every accept cycle
-                    and the first-beat latency against the reference model
 ==================  ===========================================================================
 
 The issue window's unit bench (``tests/window/cle_issue_window_tb.sv``, ``make test-window``)
@@ -896,7 +895,9 @@ and 18. They act only with six or more entries free and as many lanes pending, a
 far shows them. They are not proved equivalent.
 
 Six draws of sign-off's mutants check on the abort revision left survivors only on lines that the
-base already has. The runs ``crossbar`` and ``window_fill`` were written for them, and each kills
+base already has. The crossbar pass of ``hashed_short`` and the window-filling frames of
+``back_to_back`` were written for them (sign-off allows twelve runs, so they are not runs of their
+own), and each kills
 its mutant when the mutation is made by hand in a copy of the RTL: the crossbar's single terms
 (``cle_scatter``), the take-count and lane-left terms of the ingest (``cle_ingest``), and the rank,
 fill and blocker terms of the window (``cle_issue_window``), 16 in all. Eleven stay, judged

@@ -1,18 +1,18 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 01:26:22.167760003 +0000
-+++ b/design.json	2026-12-25 01:26:22.171610986 +0000
+--- a/design.json	2026-12-25 03:50:31.110188521 +0000
++++ b/design.json	2026-12-25 03:50:22.975850233 +0000
 @@ -27,7 +27,7 @@
      "inc": [],
      "data": [],
      "seconds": 40,
--    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers", "+test=crossbar", "+test=window_fill"]
-+    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers", "+test=crossbar", "+test=window_fill", "+test=abort"]
+-    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers"]
++    "plusargs": ["+test=workload", "+test=hashed_short", "+test=back_to_back", "+test=chains", "+test=loader_traffic", "+test=core_reset", "+test=reg_reset", "+test=reset_matrix", "+test=table_errors", "+test=backpressure", "+test=registers", "+test=abort"]
    },
    "spec": "doc/plan.rst",
    "model": "model/cle_model.py",
 diff -ruN a/tb/cle_slice_tb.sv b/tb/cle_slice_tb.sv
---- a/tb/cle_slice_tb.sv	2026-12-25 01:26:22.169721342 +0000
-+++ b/tb/cle_slice_tb.sv	2026-12-25 01:26:22.173322986 +0000
+--- a/tb/cle_slice_tb.sv	2026-12-25 03:50:31.104863294 +0000
++++ b/tb/cle_slice_tb.sv	2026-12-25 03:50:22.964283550 +0000
 @@ -15,6 +15,7 @@
    localparam int RESET_EDGES = 4;            // minimum rst_n length, clk edges
    localparam int REG_RESET_EDGES = 5;        // minimum reg_rst_n length, reg_clk edges
@@ -1042,18 +1042,18 @@ diff -ruN a/tb/cle_slice_tb.sv b/tb/cle_slice_tb.sv
    // RUN SELECTION
    initial begin
      int seed;
-@@ -2803,6 +3703,7 @@
+@@ -2801,6 +3701,7 @@
+       "table_errors": seed = 9;
+       "backpressure": seed = 10;
        "registers": seed = 11;
-       "crossbar": seed = 13;
-       "window_fill": seed = 14;
 +      "abort": seed = 12;
        default: seed = 1;
      endcase
      void'($value$plusargs("seed=%d", seed));
-@@ -2823,6 +3724,7 @@
+@@ -2825,6 +3726,7 @@
+       "table_errors": run_table_errors();
+       "backpressure": run_backpressure();
        "registers": run_registers();
-       "crossbar": run_crossbar();
-       "window_fill": run_window_fill();
 +      "abort": run_abort();
        default: miss($sformatf("no run named %s", test_name));
      endcase

@@ -2495,7 +2495,7 @@ module cle_slice_tb;
     bit installed [1024];
     beat_list_t beats [11];
     int_list_t gaps [11];
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_on();
     frames = '{"55016445 73321372 14252531 23430271 33040113 51753175 +4:05444272 21723432 14640551 44734563 15245161",
                "35457252 +5:55717324 +1:55133364 +5:05735311 33533452 01140304 21543431 51740204 11532144 +1:23244171 +3:15425561 24740265",
@@ -2565,7 +2565,7 @@ module cle_slice_tb;
 
   task automatic run_crossbar();
     beat_list_t frames [$];
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     power_on();
     for (int f = 0; f < GROUPS; f++)
       for (int q = 0; q < 4; q++) begin
@@ -2801,8 +2801,6 @@ module cle_slice_tb;
       "table_errors": seed = 9;
       "backpressure": seed = 10;
       "registers": seed = 11;
-      "crossbar": seed = 13;
-      "window_fill": seed = 14;
       default: seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2811,8 +2809,14 @@ module cle_slice_tb;
     $display("run %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
-      "hashed_short": run_hashed_short();
-      "back_to_back": run_back_to_back();
+      "hashed_short": begin
+        run_hashed_short();
+        run_crossbar();
+      end
+      "back_to_back": begin
+        run_back_to_back();
+        run_window_fill();
+      end
       "chains": run_chains();
       "loader_traffic": run_loader_traffic();
       "core_reset": run_core_reset();
@@ -2821,8 +2825,6 @@ module cle_slice_tb;
       "table_errors": run_table_errors();
       "backpressure": run_backpressure();
       "registers": run_registers();
-      "crossbar": run_crossbar();
-      "window_fill": run_window_fill();
       default: miss($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(20);
