@@ -22,6 +22,7 @@ help:
 	@echo "make checks            the project's own checks on the final netlist and database"
 	@echo "make abort             the abort revision: the frame-abort ECO on the base's final database"
 	@echo "make checks-abort      the abort revision's own checks: cells, clock leaf, scan, bench"
+	@echo "make abort-picture     routed layout picture of the abort revision"
 	@echo "make signoff           both revisions from a clean checkout to GDS, their own checks and signoff"
 	@echo "make ci                what CI runs"
 

@@ -97,6 +97,11 @@ abort: eco-synth eco-design
 	    && cp $(ABORT_RESULTS)/6_1_fill.sdc $(ABORT_RESULTS)/6_final.sdc \
 	    && echo "$$sums" > $(ABORT_FINISH_STAMP)
 
+# Routed layout picture of the abort revision (runs/abort_routed.png is made by this target)
+.PHONY: abort-picture
+abort-picture: abort
+	$(PYTHON_EXE) flow/wire_picture.py $(ABORT_RESULTS)/6_final.gds $(ABORT_RESULTS)/routed.png
+
 # TRIAL BEFORE THE ROUTED BASE
 # The ECO runs on an earlier base database (its global route unless ABORT_TRIAL_START names
 # another) in a scratch variant and stops after the legal placement and the cell counts. It routes
