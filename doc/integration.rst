@@ -251,8 +251,11 @@ sign-off left these classes open, while LVS, the clock checks, port skew and IR 
 - the project's own clock aims (skew and insertion, port registers within 25 ps), which the
   sign-off clock checks do not hold.
 
-The abort revision's ECO has not yet produced a final database (run a01 was stopped in its detailed
-route), so it has no sign-off result and no views of its own.
+The abort revision (run a02, the ECO on r10r's final database) carries the same classes, since
+it starts from the base without a timing ECO: setup -32.6 ps at SS on 70 endpoints and -48.9 ps at
+``result_data``, hold -11.0 ps at FF on nine scan inputs, 314 pins over the slew limit, and the
+base's router leftovers, which it leaves in place. Its own logic keeps at least 101.2 ps of setup
+slack on estimates. Its views in ``build/views/abort/`` are written from a02's final database.
 
 Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
 and no figure taken from them is a sign-off figure.

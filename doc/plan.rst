@@ -897,10 +897,10 @@ far shows them. They are not proved equivalent.
 Six draws of sign-off's mutants check on the abort revision left survivors only on lines that the
 base already has. The crossbar pass of ``hashed_short`` and the window-filling frames of
 ``back_to_back`` were written for them (sign-off allows twelve runs, so they are not runs of their
-own), and each kills
-its mutant when the mutation is made by hand in a copy of the RTL: the crossbar's single terms
-(``cle_scatter``), the take-count and lane-left terms of the ingest (``cle_ingest``), and the rank,
-fill and blocker terms of the window (``cle_issue_window``), 16 in all. Eleven stay, judged
+own). Each kills its mutant when the mutation is made by hand in a copy of the RTL, as separate
+runs and again in the host runs: the crossbar's single terms (``cle_scatter``), the take-count and
+lane-left terms of the ingest (``cle_ingest``), and the rank, fill and blocker terms of the window
+(``cle_issue_window``), 16 in all. Eleven stay, judged
 equivalent at the ports by reading the logic, not proved:
 
 - ``cle_ingest``, a take of all eight or all seven pending lanes. The mutant raises

@@ -18,7 +18,8 @@ synthesis without OA33 and OA222, a clock tree built by `flow/clock_tree.tcl` (H
 gates at leaf level, local trees of fixed depth, SRAM clock buffers), and slew, setup and hold
 repaired at global route. `signoff run` judged its routed design in both modes and every corner:
 `SIGNOFF OPEN cle_slice (not signed off): 25 passed; open: routing, drc, slack, electrical`
-(commit 0864c47, figures in `runs/signoff.csv`). Open: setup -30.1 ps and output setup -48.5 ps at
+(commit 0864c47, figures in `runs/signoff.csv`). Judged again on r10r at commit 7592fd8, with the
+bench's added passes, it gave the same verdict and figures. Open: setup -30.1 ps and output setup -48.5 ps at
 SS, hold -11.0 ps at FF on 9 scan inputs, 304 pins over the slew limit, 6 router leftovers (no
 short) and the two DRC markers of one of them. Run r10r rebuilt the same flow on a new machine and
 repeated r10's figures at every stage that both logs give (`runs/a01-abort-eco.rst`).
@@ -29,8 +30,15 @@ repairs. On r10r's routed database (run e01) its edits took the extracted -48.6 
 the finish still reads the router's database.
 
 The abort revision is built by `make abort`, a script on the base's final database
-(`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`; its state is
-below. Open items of both revisions stand in `signoff/pending`.
+(`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`. Run a02 built it
+on r10r's final database and its sign-off verdict is below. It carries the base's timing and slew
+misses, a little worse (70 setup endpoints against 66, 314 slew pins against 304), and the base's
+router leftovers. Open items of both revisions stand in
+`signoff/pending`. Hand-off views of both revisions are built by `make views`.
+
+Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions. On this
+machine that is about 4 hours for the base and 2.5 for the abort revision, one after the other
+since each detailed route takes about 35 GB, so it has not yet been run.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -40,21 +48,30 @@ reason from a report, a review or a failing test, named in its commit. Line and 
 
 The abort revision adds frame abort on the reserved ingest bit (interface specification, section
 Abort revision). Its RTL, model and testbench changes are patches in `eco/`, which `make
-eco-source` applies to a copy. With the bench patch as committed, `signoff run
-signoff/cle_slice_abort.toml --only design,bench,mutants` passed bench (16 of 16) and mutants in two
-draws, with five and six survivors inside the check's bars; which survivors lie on the abort lines has
-not been tallied, so the survivors have not yet been answered with tests. `abort_accept_cycles` is
-3 over 132 aborts against the specification's 3.
+eco-source` applies to a copy.
 
 `flow/abort_eco.tcl` adds the logic to the base's final database. On r10r's final database (run
-a01) it added 188 cells and moved none (limit 250), put both new flops on the lane pending flops'
-clock leaf and in their scan chain, passed its own logic-simulation check against the patched
-netlist, and left every path that it joins at least 101.2 ps of setup slack on estimates (the plan
-asks for 40 ps). Its incremental detailed route had reached its third round when it stopped on
-DRT-1231 at a pin of a cell that it had not touched, cleared that cell's nets as scripted and
-started again; that route was stopped unfinished for lack of time, so the abort revision has
-no final database, no own-check result on one and no sign-off verdict yet. On the earlier trial
-that stops before routing, `signoff run` passed frozen, equiv, structure and crossings.
+a02, `runs/a02-abort-route.rst`) it added 188 cells and moved none (limit 250), put both new flops
+on the lane pending flops' clock leaf and in their scan chain, passed its own logic-simulation
+check against the patched netlist, and left every path that it joins at least 101.2 ps of setup
+slack on estimates (the plan asks for 40 ps). Its incremental detailed route stopped in its third
+round on DRT-1231 at a pin of a cell that it had not touched (`u_window.cont_depth[5]`, in a01, a02
+and a03 alike), cleared that cell's nets as scripted, and finished in a second attempt. The
+router's last report lists 192 markers around the new cells, while sign-off's routing check finds
+only the base's 5 leftovers and LVS passes; the difference was not traced.
+
+`signoff run signoff/cle_slice_abort.toml` judged a02 at commit 7592fd8:
+`SIGNOFF OPEN cle_slice_abort (not signed off): 25 passed; open: routing, drc, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record` (figures in `runs/signoff.csv`). Its open items are the base's: setup -32.6 ps and output
+setup -48.9 ps at SS, hold -11.0 ps at FF on 9 scan inputs, 314 pins over the slew limit, and the
+base's 5 router leftovers with the 2 DRC markers of one of them. Frozen, equivalence, LVS, bench
+and mutants (no survivor in that draw) passed.
+
+`make checks-abort` passed on a02: 188 cells added, moved or resized; 2 new sinks, both on leaves
+of the base's tree; scan shift through all nine chains of the ECO netlist; and
+`abort_accept_cycles` 3 over 178 aborts. Six draws of sign-off's mutants check on the abort
+revision left survivors only on lines that the base already has. The bench's `hashed_short` and
+`back_to_back` runs gained a crossbar pass and window-filling frames that kill 16 of them, and
+the 11 left are listed in the slice plan (section Verification) as judged equivalent, not proved.
 
 ## Targets and results
 
@@ -67,8 +84,10 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 5304b3c |
 | first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 5304b3c |
 | continuation after its parent, worst row | at most 6 cycles | 4 | bench run chains, 5304b3c |
-| abort revision: next frame after an abort | at most 3 cycles | 3 over 132 aborts | patched bench run abort, 0d91c5f |
-| abort revision: cells added or moved by the ECO | at most 250 | 188 added, 0 moved (before routing) | a01, `flow/abort_eco.tcl` log |
+| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a02, `make checks-abort` at b388e1e |
+| abort revision: cells added or moved by the ECO | at most 250 | 188 added, 0 moved | a02, `make checks-abort` at b388e1e |
+| abort revision: new flops on leaf nets of the base's tree | every one | 2 of 2 | a02, `make checks-abort` at b388e1e |
+| abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a02, `make checks-abort` at b388e1e |
 | die area | at most 68,200 um2 | 68,198.6 um2 (575.37 x 118.53 um) | r10 sign-off, 5304b3c |
 | utilization at the start | 46% | between 43.9% and 45.4% | r10, `make check-utilization` |
 | setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -30.1 ps (66 endpoints), output setup -48.5 ps (21) | r10 sign-off, 5304b3c |
@@ -106,6 +125,7 @@ sign-off timing.
 | `make eco-source` | the abort revision's sources: the base with `eco/*.patch` applied, under `build/eco/src` (`make -C build/eco/src bench` runs its bench) |
 | `make abort` | the abort revision: synthesis of the patched RTL as the reference, then the frame-abort ECO on the base's final database, routing, fill and GDS |
 | `make checks-abort` | the abort revision's own checks: cells added or moved, new flops on leaf nets of the base's tree, scan shift of the ECO netlist, `abort_accept_cycles` |
+| `make abort-picture` | routed layout picture of the abort revision (`runs/abort_routed.png` is a02's) |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
 | `make signoff` | both revisions from a clean checkout to GDS, their own checks and `signoff run` on each |
 | `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
