@@ -58,11 +58,14 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING AND FINISH
 # Global routing is the project's own stage (flow/global_route.tcl, ten rounds of overflow
 # removal, the rest left to the detailed router), so its settings are in that script.
-# The detailed router and the ECO's router each run rounds 0 to 4, to bound the run.
+# The detailed router runs rounds 0 to 4, to bound the run.
 # In run r09 the rounds left 39,179, 10,317, 9,375, 245 and 23 violations in 90 minutes on seven
 # threads, most of the drop in round 3, so a run judged after its first rounds is misjudged. What they leave is
 # reported, with a marker report after every round.
+# The ECOs' routers run rounds 0 to 9. In run e02 five rounds left 2,383, 145, 82, 2 and 2
+# violations, one of them a short that failed LVS. Rounds after the third take a few minutes each
+# and the router stops early once it is clean.
 export DETAILED_ROUTE_END_ITERATION = 4
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
-export ECO_ROUTE_END_ITERATION = 4
+export ECO_ROUTE_END_ITERATION = 9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -104,6 +104,47 @@ source $::env(CLE_SDC_FILE)
 read_parasitics $spef
 report_figures "Before the ECO ([expr {$routed ? "extracted" : "global route estimate"}])"
 
+# DRIVERS OF SLEW MISSES
+# Read on the extracted parasitics, before any repair replaces them by estimates: the driver of
+# each net with a pin over its slew limit, with its master
+proc slew_miss_drivers {} {
+    global block
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            # a port, whose driver is outside the block
+            continue
+        }
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco.tcl: slew miss at $pin, whose cell is not in the design"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco.tcl: slew miss at $pin, which is on no net"
+        }
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                dict set drivers [[$term getInst] getName] [[[$term getInst] getMaster] getName]
+            }
+        }
+    }
+    return $drivers
+}
+set slew_drivers [slew_miss_drivers]
+puts "ECO: [dict size $slew_drivers] drivers of slew misses on the extracted parasitics"
+
 # CELLS AND CONNECTIONS BEFORE
 proc cell_state {} {
     global block
@@ -160,16 +201,63 @@ set nets_before [pin_nets]
 global_route -start_incremental -allow_congestion -congestion_iterations 10 -resistance_aware
 
 # SLEW
-# Slew and capacitance first, since a resized driver changes the timing that the later steps read
+# Slew and capacitance first, since a resized driver changes the timing that the later steps read.
 set step_start [cell_state]
 repair_design -verbose
 check_cap "slew repair" $step_start 130
 
+# The repair works on placement estimates, which read low on long routed nets: in run e02 the slew
+# misses went from 46 pins on estimates to 55 at sign-off, the worst a 112 um wire from a BUFx3 at
+# 0.387 ns. A margin of 15% in the repair took 446 cells (run e03, stopped at its cap). So each
+# buffer or inverter that drove a pin over the limit on the extracted parasitics, and that the
+# repair left as it was, is made two sizes stronger. That adds no cell; its nets are routed again.
+set upsize_ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc stronger_master {master} {
+    global upsize_ladders
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> base vt]} {
+        return ""
+    }
+    foreach ladder $upsize_ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0} {
+            set stronger [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
+            return [expr {$stronger eq $base ? "" : "${stronger}_ASAP7_75t_$vt"}]
+        }
+    }
+    return ""
+}
+set upsized 0
+set left_drivers 0
+foreach {driver master} $slew_drivers {
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        continue
+    }
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+        incr left_drivers
+        continue
+    }
+    set new_master [[ord::get_db] findMaster $stronger]
+    if {$new_master eq "NULL"} {
+        error "eco.tcl: no master $stronger"
+    }
+    $inst swapMaster $new_master
+    incr upsized
+}
+puts "ECO: $upsized drivers of slew misses made stronger, $left_drivers left (not a buffer or inverter, or the strongest)"
+
 # SETUP BY SIZING
 # Threshold swaps keep the footprint and pins, and come before sizing. Buffering, cloning and pin
-# swaps are left out of this round.
+# swaps are left out of this round. The margin is what run e02 lost from estimates to extraction on
+# its worst paths: +5.2 ps after the edits, -24.9 ps (output setup) and -13.6 ps (setup) at
+# sign-off.
+set eco_setup_margin 30
 set step_start [cell_state]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
 check_cap "setup sizing" $step_start 0
 
@@ -177,7 +265,7 @@ check_cap "setup sizing" $step_start 0
 # What sizing leaves may take buffers
 if {[sta::endpoint_violation_count max]} {
     set step_start [cell_state]
-    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,buffer" -skip_pin_swap \
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup,buffer" -skip_pin_swap \
         -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
     check_cap "setup buffering" $step_start 40
 }

@@ -106,10 +106,9 @@ eco: route
 		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
 
-# The ECO has not been through a routed run yet (run r09's version left its router 1.6 million
-# violations), so the finish reads the routed database unless RUN_ECO=1 is given. Without it, a
-# 5_route.odb that an earlier ECO left is replaced by the router's own database.
-RUN_ECO ?= 0
+# The finish reads the ECO's database (run e02). RUN_ECO=0 takes the router's own database instead,
+# and a 5_route.odb that an earlier ECO left is then replaced by it.
+RUN_ECO ?= 1
 finish: $(if $(filter 1,$(RUN_ECO)),eco,route)
 	$(if $(filter 1,$(RUN_ECO)),,@if ! cmp -s $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; then \
 		echo "5_route.odb taken again from 5_3_fillcell.odb, without the ECO"; \
