@@ -17,7 +17,7 @@ help:
 	@echo "make place             synthesis, scan, floorplan and placement"
 	@echo "make check-placed      floorplan and scan targets on the placed design"
 	@echo "make signoff-early     signoff --early on the placed design"
-	@echo "make finish            the flow to the routed, filled database and GDS"
+	@echo "make finish            the flow to the routed database, the timing ECO, fill and GDS"
 	@echo "make views             hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC"
 	@echo "make checks            the project's own checks on the final netlist and database"
 	@echo "make abort             the abort revision: the frame-abort ECO on the base's final database"

@@ -10,9 +10,12 @@ abort revisions share the outline, the pins and their places.
 What is seen at the ports is specified in the interface specification (Ulverston-CLE slice
 interface), and the core and its floorplan in the slice plan (Ulverston-CLE slice plan).
 
-The clock figures are from run r10, the base's final routed database. The views in
-``build/views/base/`` were first written and checked on run r10a, whose tree was the tree
-builder's; ``make views`` writes them again from r10's database.
+The clock figures are from run r10, the base's routed database before the timing ECO, which leaves
+the tree as it is (on run e03's final database ``make check-clock`` read 70.1 ps of skew and 499.7
+ps of insertion at SS, against r10's 72.1 and 501.8). The views in ``build/views/base/`` were first
+written and checked on run r10a, whose tree was the tree builder's; ``make views`` writes them from
+the base's final database, which is e03's from then on, and those in ``build/views/`` now were
+written from r10r's.
 
 Pins
 ====
@@ -241,21 +244,22 @@ What is not signed off
 ======================
 
 The block is not signed off, and neither revision has passed sign-off. The project README says so,
-and ``signoff/pending``, which it keeps current, lists every open miss with its figure. In run r10
-sign-off left these classes open, while LVS, the clock checks, port skew and IR drop passed:
+and ``signoff/pending``, which it keeps current, lists every open miss with its figure. In run e03
+(the committed flow, the timing ECO on the routed database included) sign-off left these classes
+open, while routing, DRC, LVS, hold, the clock checks, port skew and IR drop passed:
 
-- setup at SS (-30.1 ps into the scatter's clock-gate enables) and at the ``result_data`` outputs
-  (-48.5 ps), and hold at FF on nine scan inputs (-11.0 ps),
-- slew over the 0.32 ns limit on 304 pins at SS,
-- six detailed-router leftovers, none a short, and the two DRC markers of one of them,
+- setup at SS (-14.6 ps on 11 endpoints, from the ``result_ready`` input into the beat select)
+  and at the ``result_data`` outputs (-8.2 ps on 3),
+- slew over the 0.32 ns limit on 9 pins at SS and 10 at FF,
 - the project's own clock aims (skew and insertion, port registers within 25 ps), which the
   sign-off clock checks do not hold.
 
-The abort revision (run a02, the ECO on r10r's final database) carries the same classes, since
-it starts from the base without a timing ECO: setup -32.6 ps at SS on 70 endpoints and -48.9 ps at
-``result_data``, hold -11.0 ps at FF on nine scan inputs, 314 pins over the slew limit, and the
-base's router leftovers, which it leaves in place. Its own logic keeps at least 101.2 ps of setup
-slack on estimates. Its views in ``build/views/abort/`` are written from a02's final database.
+The abort revision's judged database (run a02) was built on r10r's final database, before the
+timing ECO became part of the finish, and carries that base's classes: setup -32.6 ps at SS on
+70 endpoints and -48.9 ps at ``result_data``, hold -11.0 ps at FF on nine scan inputs, 314 pins
+over the slew limit, and r10r's router leftovers, which it leaves in place. Its own logic keeps at
+least 101.2 ps of setup slack on estimates. The views in ``build/views/`` are written from r10r
+and a02, so the base's views predate its timing ECO.
 
 Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
 and no figure taken from them is a sign-off figure.

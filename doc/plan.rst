@@ -971,9 +971,10 @@ We harden no partition, and the block is flat, so sign-off's timing is the flat 
 
 The detailed router runs rounds 0 to 4 and stops there; what it leaves is reported and judged by
 the routing and LVS checks. Most of its work is done in round 3, so a run is judged at the end of
-its rounds, not after the first. A timing ECO on the routed database (``flow/eco.tcl``) is to mend
-the last setup and hold misses from extracted timing and reroute only the nets it touches. It does
-not finish yet (run r09), so ``make finish`` runs without it unless ``RUN_ECO=1`` is given.
+its rounds, not after the first. A timing ECO on the routed database (``flow/eco.tcl``) then
+mends slew, setup and hold from extracted timing, with a cap on the cells that each step adds,
+and reroutes only the nets that it touches, in up to ten router rounds. ``make finish`` runs it
+(run e03); ``RUN_ECO=0`` leaves it out.
 
 Run r09's hold misses at FF are scan inputs where a chain passes from a register on a gated branch
 of the tree to one on the free-running branch. On the worst path the capture register's clock

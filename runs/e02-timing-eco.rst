@@ -1,0 +1,168 @@
+====================================================
+Runs e02 and e03: the timing ECO routed to the end
+====================================================
+
+Run e02 is ``make finish RUN_ECO=1`` on a copy of r10r's routed database (flow variant
+``base_eco``), the script of run e01 taken through its detailed router, fill and GDS. Run e03 is
+the same stage with the fixes that e02's sign-off called for, and the finish now runs it by
+default.
+
+e02: the first routed timing ECO
+================================
+
+The edits repeated e01 line for line (126 cells added, 7 resized, 30 threshold swaps, 335 nets
+to the router), and the router, on seven threads, did not stop on DRT-1231:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 2383.
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 82.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0267] cpu time = 05:32:39, elapsed time = 00:56:19, memory = 33217.72 (MB), peak = 46685.22 (MB)
+    ECO: 2 router violations left (base 6)
+
+Its rounds 0 and 1 covered the whole die (26 and 23 minutes); the peak of 46.7 GB came in the
+last rounds and was carried by the machine's swap. The script's own extraction after the route:
+
+::
+
+    After the ECO (extracted)
+    worst slack max -23.8
+    tns max -300.4
+    worst slack min 2.4
+    setup endpoints failing: 38 (10 outputs)
+    hold endpoints failing: 0
+    slew violations: 60
+
+The stage took 1 h 17 min from start to written database, and the finish 18 minutes more.
+
+``signoff run signoff/cle_slice.toml -D variant=base_eco -j 8`` (not recorded), with the router
+of a later run beside it:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 724 s
+            fail shorts: 1 shorts: gen_bank[3].u_bank.ram_rd[63] to net21183
+    OPEN  electrical   7 of 13 items passed, 916 s
+            fail slew/func/SS: 55 pins over; worst place21796/A 0.3873 ns (at most 0.32), place21531/A 0.3719 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed, 920 s
+            fail setup/func/SS: -0.013613 ns (at least 0), result_ready to u_readout.beat_select[5]$_SDFFE_PN0P_/D; 28 of 11337 endpoints miss, by 0.1489 ns in all
+            fail output_setup/func/SS: -0.024948 ns (at least 0), u_readout.beat_select[2]$_SDFFE_PN0P_/QN to result_data[99]; 10 of 293 endpoints miss, by 0.1538 ns in all
+    OPEN  routing      4 of 7 items passed, 3043 s
+            fail rules/Metal_Spacing/M6: 1 in violations.txt: VSS and net25978 at 186.060 54.462 um
+            fail rules/Short/M2: 1 in violations.txt: gen_bank[3].u_bank.ram_rd[63] and net21183 at 187.524 88.677 um
+    OPEN  drc          3 of 5 items passed, 3324 s
+    SIGNOFF FAIL cle_slice (not signed off): 23 passed; failed: lvs, record; open: routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Against r10 the ECO closed hold (-11.0 ps to a pass), took setup from -30.1 to -13.6 ps, output
+setup from -48.5 to -24.9 ps and the slew misses from 304 to 55 pins, and rerouted the nets behind
+r10's six router leftovers, which are gone. Its router left two violations of its own, and one of
+them is a short on M2 that fails LVS, so e02 could not become the finish. The DRC markers are the
+M6 spacing leftover (M6.S.1 and V6.S.1-2-3 at (186.06, 54.46)). The record check failed only
+because the setup figure moved by more than its 2% from the recorded one.
+
+Three causes were read from this run:
+
+- The router stopped after its fifth round (``ECO_ROUTE_END_ITERATION`` = 4) with 2 violations,
+  where rounds 3 and 4 took about six minutes each.
+- The worst paths lost about 30 ps from the script's estimates (+5.2 ps) to sign-off (-24.9 ps
+  at ``result_data[99]``), because the nets that the repair touches are timed on placement
+  estimates until they are routed.
+- The slew repair runs on placement estimates too, which read low on long routed nets. It left
+  the drivers of the worst misses as they were: ``place21796/A`` (0.387 ns) is a 112 um
+  point-to-point wire from a BUFx3, and ``_53111_/B2`` at FF hangs on a BUFx3 with 16 sinks.
+
+A first try at e03 gave the slew repair a margin of 15%. It added 446 cells, passed its cap of
+170, and the script stopped before routing, as the cap intends.
+
+e03: the ECO in the finish
+==========================
+
+Flow commit 76e305d. ``flow/eco.tcl`` reads, on the extracted parasitics and before any repair,
+the driver of each net with a pin over the slew limit (142 drivers), and after the slew repair
+makes every one that is a buffer or inverter, and that the repair left as it was, two sizes
+stronger. Setup is repaired to a margin of 30 ps on estimates, and the router runs up to ten
+rounds. ``make finish`` runs the ECO unless ``RUN_ECO=0`` is given, and run e03 is that
+``make finish`` on r10r's routed database (flow variant ``base``, on seven threads):
+
+::
+
+    ECO: 142 drivers of slew misses on the extracted parasitics
+    ECO: slew repair added 105 cells (cap 130)
+    ECO: 115 drivers of slew misses made stronger, 27 left (not a buffer or inverter, or the strongest)
+    ECO: hold repair added 21 cells (cap 40)
+    ECO: 126 cells added, 0 removed, 142 resized, 80 threshold swaps, 61 moved
+    ECO: 635 nets without wires go to the detailed router
+
+On estimates after the edits it read setup +22.9 ps, output setup +30.7 ps, hold +4.3 ps and 9
+slew misses. The legalizer moved 61 cells to make room for the stronger drivers. The router:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 4535.
+    [INFO DRT-0199]   Number of violations = 253.
+    [INFO DRT-0199]   Number of violations = 137.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:48:11, elapsed time = 00:47:15, memory = 33483.32 (MB), peak = 36898.67 (MB)
+    ECO: 0 router violations left (base 6)
+
+It was clean after its seventh round, with rounds 0 and 1 over the whole die (21 minutes each).
+The script's own extraction after the route:
+
+::
+
+    After the ECO (extracted)
+    worst slack max -17.8
+    tns max -142.3
+    worst slack min 2.1
+    output setup worst: -4.9
+    setup endpoints failing: 14 (2 outputs)
+    hold endpoints failing: 0
+    slew violations: 18
+
+The worst setup paths run from the ``result_ready`` input into ``u_readout.beat_select``. On
+estimates no endpoint was under zero (worst +22.9 ps), so the buffering step, which runs only
+then, did not run. The stage took 1 h 3 min from start to
+written database, and the finish 16 minutes more.
+
+``signoff run signoff/cle_slice.toml -j 8 --record`` on e03's final database, at commit 76e305d
+with the abort ECO's router beside it:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 433 s
+    OPEN  electrical   7 of 13 items passed, 684 s
+            fail slew/func/SS: 9 pins over; worst wire4002/A 0.3575 ns (at most 0.32), gen_bank[3].u_bank.read_row[212]$_DFF_P_/SI 0.3392 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst wire4002/A 0.3404 ns (at most 0.32)
+            fail slew/func/FF: 10 pins over; worst _53111_/B2 0.3378 ns (at most 0.32), _53104_/B2 0.3377 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed, 688 s
+            fail setup/func/SS: -0.014596 ns (at least 0), result_ready to u_readout.beat_select[5]$_SDFFE_PN0P_/D; 11 of 11337 endpoints miss, by 0.1086 ns in all
+            fail output_setup/func/SS: -0.008165 ns (at least 0), u_readout.beat_select[5]$_SDFFE_PN0P_/QN to result_data[22]; 3 of 293 endpoints miss, by 0.01688 ns in all
+    PASS  routing      6 of 6 items passed, 1935 s
+    PASS  ir           2 of 2 items passed, 1964 s
+    PASS  mutants      2 of 2 items passed, 2442 s
+    PASS  drc          3 of 3 items passed, 2505 s
+    SIGNOFF OPEN cle_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift mode gave the same slew lines as the functional one. Routing, DRC and LVS pass, hold
+passes at +2.1 ps, IR drop is 1.57% and port skew 42.8 ps; the figures are in
+``runs/signoff.csv``. What stays open is setup by 14.6 ps on 11 endpoints, output setup by
+8.2 ps on 3, and 9 slew pins at SS.
+
+Own checks (``make checks``) on e03's final database: scan shift through all nine chains (4,378
+flops), four-state reset, SLVT 11.6% of 51,024 cells and utilization passed; ``check-clock``
+failed as before, with clk skew 70.1 ps and insertion 499.7 ps at SS (42.6 and 322.9 ps at FF)
+and port registers 50.8 ps apart at SS and 34.1 ps at FF.
+
+``runs/routed.png`` (``make routed-picture``) is e03's final database from then on.
+
+a04: the abort ECO on e02, stopped
+==================================
+
+``make abort`` was started on e02's final database while e02 was being judged. It was stopped at
+its router's first round once sign-off found e02's short, since e02 would not be the base.

@@ -5,40 +5,40 @@ occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's ed
 SRAM banks (`fakeram7_256x256`) and ORs the bitmaps into one result bit per roadmap edge, which leave
 on the east edge as 256-bit beats. The block is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Routed layout of run r10, wires of M2 to M7](runs/routed.png)
+![Routed layout of run e03, wires of M2 to M7](runs/routed.png)
 
-Routed layout of run r10 (RTL commit c92d02c, flow commit 99a714e), the wires of M2 (blue), M3
+Routed layout of run e03 (RTL commit c92d02c, flow commit 76e305d), the wires of M2 (blue), M3
 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan) drawn from the final GDS by
 `flow/wire_picture.py`. The eight SRAMs stand on the south edge in four pairs; the scatter's
 crossbar fills the middle, and the result bus leaves on M6 to the east edge. The placed picture,
-cells coloured by unit, is `runs/placed.png`.
+cells coloured by unit, is `runs/placed.png` (run r10).
 
-The block is **not signed off**, and release 1.0 is not declared. Run r10 is the committed flow:
-synthesis without OA33 and OA222, a clock tree built by `flow/clock_tree.tcl` (H-tree trunk, clock
-gates at leaf level, local trees of fixed depth, SRAM clock buffers), and slew, setup and hold
-repaired at global route. `signoff run` judged its routed design in both modes and every corner:
-`SIGNOFF OPEN cle_slice (not signed off): 25 passed; open: routing, drc, slack, electrical`
-(commit 0864c47, figures in `runs/signoff.csv`). Judged again on r10r at commit 7592fd8, with the
-bench's added passes, it gave the same verdict and figures. Open: setup -30.1 ps and output setup -48.5 ps at
-SS, hold -11.0 ps at FF on 9 scan inputs, 304 pins over the slew limit, 6 router leftovers (no
-short) and the two DRC markers of one of them. Run r10r rebuilt the same flow on a new machine and
-repeated r10's figures at every stage that both logs give (`runs/a01-abort-eco.rst`).
-
-The timing ECO after routing (`flow/eco.tcl`) is rewritten as an incremental round with capped
-repairs. On r10r's routed database (run e01) its edits took the extracted -48.6 ps setup and
--11.0 ps hold to +5.2 and +4.3 ps on estimates with 126 cells, but its routed half has not run, so
-the finish still reads the router's database.
+The block is **not signed off**, and release 1.0 is not declared. The committed flow is run r10's
+(synthesis without OA33 and OA222, a clock tree built by `flow/clock_tree.tcl` with an H-tree
+trunk, clock gates at leaf level, local trees of fixed depth and SRAM clock buffers, and repair at
+global route) followed by the timing ECO on the routed database (`flow/eco.tcl`), which
+`make finish` now runs. Run e03 is that flow on r10r's routed database. `signoff run` judged its
+final database in both modes and every corner, at commit 76e305d:
+`SIGNOFF OPEN cle_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(figures in `runs/signoff.csv`, record in `runs/e02-timing-eco.rst`). Routing, DRC, LVS and hold
+pass. Open: setup -14.6 ps at SS on 11 endpoints (the `result_ready` input into the beat select),
+output setup -8.2 ps on 3 `result_data` endpoints, and 9 pins over the slew limit at SS (10 at
+FF). Before the ECO (run r10) sign-off had left setup -30.1 ps, output setup -48.5 ps, hold
+-11.0 ps, 304 slew pins and 6 router leftovers. The project's own clock aims stay missed
+(`make check-clock`).
 
 The abort revision is built by `make abort`, a script on the base's final database
-(`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`. Run a02 built it
-on r10r's final database and its sign-off verdict is below. It carries the base's timing and slew
-misses, a little worse (70 setup endpoints against 66, 314 slew pins against 304), and the base's
-router leftovers. Open items of both revisions stand in
-`signoff/pending`. Hand-off views of both revisions are built by `make views`.
+(`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`. Its judged
+database, run a02, was built on r10r's final database, before the timing ECO became part of the
+finish; its verdict is below. It carries that base's timing and slew misses and router
+leftovers. `make abort` on e03's final database (run a05) was started and is not recorded here.
+Open items of both revisions stand in `signoff/pending`. Hand-off views of both revisions are
+built by `make views`; those in `build/views` were written from r10r and a02.
 
 Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions. On this
-machine that is about 4 hours for the base and 2.5 for the abort revision, one after the other
-since each detailed route takes about 35 GB, so it has not yet been run.
+machine that is about 5 hours for the base, 80 minutes of timing ECO included, and 1.5 to 2.5 for the abort
+revision, one after the other since each detailed route takes 35 to 47 GB, so it has not yet been
+run.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -89,20 +89,20 @@ sign-off timing.
 | abort revision: new flops on leaf nets of the base's tree | every one | 2 of 2 | a02, `make checks-abort` at b388e1e |
 | abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a02, `make checks-abort` at b388e1e |
 | die area | at most 68,200 um2 | 68,198.6 um2 (575.37 x 118.53 um) | r10 sign-off, 5304b3c |
-| utilization at the start | 46% | between 43.9% and 45.4% | r10, `make check-utilization` |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -30.1 ps (66 endpoints), output setup -48.5 ps (21) | r10 sign-off, 5304b3c |
-| hold at FF, 8 ps | at least 0 | -11.0 ps (9 endpoints, scan inputs) | r10 sign-off, 5304b3c |
-| slew | 0.32 ns | 304 pins over at SS, worst 0.48 ns | r10 sign-off, 5304b3c |
-| port registers from their mean | 55.6 ps | 44.1 ps | r10 sign-off, 5304b3c |
-| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 72.1 ps, 501.8 ps at SS; 44.4 ps, 324.8 ps at FF | r10, `make check-clock` on the final database (fails) |
-| SLVT share | at most 28% of cells | 11.5% | r10, `make check-vt` |
+| utilization at the start | 46% | between 43.9% and 45.5% | e03, `make check-utilization` |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -14.6 ps (11 endpoints), output setup -8.2 ps (3) | e03 sign-off, 76e305d |
+| hold at FF, 8 ps | at least 0 | +2.1 ps | e03 sign-off, 76e305d |
+| slew | 0.32 ns | 9 pins over at SS, worst 0.358 ns; 10 at FF | e03 sign-off, 76e305d |
+| port registers from their mean | 55.6 ps | 42.8 ps | e03 sign-off, 76e305d |
+| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 70.1 ps, 499.7 ps at SS; 42.6 ps, 322.9 ps at FF | e03, `make check-clock` on the final database (fails) |
+| SLVT share | at most 28% of cells | 11.6% | e03, `make check-vt` |
 | global route overflow | none | 1 | r10, 99a714e |
-| static IR drop | under 2% per rail | 1.57% | r10 sign-off, 5304b3c |
-| detailed routing | no violations | 6 after five rounds, no short | r10, 99a714e |
-| DRC | clean | 2 markers of M4.S.1 at one router leftover, on the 140 of 696 windows drawn | r10 sign-off, 5304b3c |
-| LVS | clean | pass | r10 sign-off, 5304b3c |
-| sign-off function and logic checks | pass | pass: bench, coverage (99% lines, 96% branches), mutants, equivalence, RTL match, gate-level simulation, structure, crossings | r10 sign-off, 5304b3c |
-| own checks on the final netlist | pass | scan shift of all nine chains and the SRAM enables, four-state reset: pass | r10, `make check-scan`, `make check-xprop` |
+| static IR drop | under 2% per rail | 1.57% | e03 sign-off, 76e305d |
+| detailed routing | no violations | none after the timing ECO's seventh round; sign-off routing check passes | e03, 76e305d |
+| DRC | clean | pass, on the 140 of 696 windows drawn | e03 sign-off, 76e305d |
+| LVS | clean | pass | e03 sign-off, 76e305d |
+| sign-off function and logic checks | pass | pass: bench, coverage, mutants, equivalence, RTL match, gate-level simulation, structure, crossings | e03 sign-off, 76e305d |
+| own checks on the final netlist | pass | scan shift of all nine chains (4,378 flops) and the SRAM enables, four-state reset: pass | e03, `make check-scan`, `make check-xprop` |
 
 ## What the project needs
 
@@ -120,7 +120,7 @@ sign-off timing.
 | `make place` | the same, then legal placement |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
-| `make finish` | clock tree, routing, fill and GDS; with `RUN_ECO=1` also the timing ECO (`flow/eco.tcl`), whose routed half has not run yet |
+| `make finish` | clock tree, routing, the timing ECO on the routed database (`flow/eco.tcl`; `RUN_ECO=0` leaves it out), fill and GDS |
 | `make views` | hand-off views of both revisions: GDS, netlist, LEF, a Liberty model and SPEF for each corner, an SDC for each mode (`VIEWS_REVISIONS=base` before the abort database exists) |
 | `make eco-source` | the abort revision's sources: the base with `eco/*.patch` applied, under `build/eco/src` (`make -C build/eco/src bench` runs its bench) |
 | `make abort` | the abort revision: synthesis of the patched RTL as the reference, then the frame-abort ECO on the base's final database, routing, fill and GDS |
