@@ -14,8 +14,7 @@ The clock figures are from run r10, the base's routed database before the timing
 the tree as it is (on run e03's final database ``make check-clock`` read 70.1 ps of skew and 499.7
 ps of insertion at SS, against r10's 72.1 and 501.8). The views in ``build/views/base/`` were first
 written and checked on run r10a, whose tree was the tree builder's; ``make views`` writes them from
-the base's final database, which is e03's from then on, and those in ``build/views/`` now were
-written from r10r's.
+the base's final database, and they were last written from run e03's.
 
 Pins
 ====
@@ -258,8 +257,8 @@ The abort revision's judged database (run a02) was built on r10r's final databas
 timing ECO became part of the finish, and carries that base's classes: setup -32.6 ps at SS on
 70 endpoints and -48.9 ps at ``result_data``, hold -11.0 ps at FF on nine scan inputs, 314 pins
 over the slew limit, and r10r's router leftovers, which it leaves in place. Its own logic keeps at
-least 101.2 ps of setup slack on estimates. The views in ``build/views/`` are written from r10r
-and a02, so the base's views predate its timing ECO.
+least 101.2 ps of setup slack on estimates. The base's views in ``build/views/base/`` were last
+written from e03's final database, the abort revision's in ``build/views/abort/`` from a02's.
 
 Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
 and no figure taken from them is a sign-off figure.

@@ -166,3 +166,19 @@ a04: the abort ECO on e02, stopped
 
 ``make abort`` was started on e02's final database while e02 was being judged. It was stopped at
 its router's first round once sign-off found e02's short, since e02 would not be the base.
+
+a05: the abort ECO on e03, stopped
+==================================
+
+``make abort`` on e03's final database (flow commit 76e305d, the router's ten rounds included)
+repeated a02's edits: 189 cells added, none of the start's cells moved, 4 hold buffers, 366 nets
+rerouted, and the window refill path at 105.0 ps of setup slack on estimates. Its router left
+1,441 and 211 violations after its first two rounds (21 minutes each) and then stopped in its
+third round on DRT-1231 at ``u_window.cont_depth[5]/SE``, as a01, a02 and a03 did on r10r. The
+second attempt had begun when the run was stopped, since it could not finish and be judged in the
+time left. The abort revision therefore stays a02, built on r10r.
+
+DRT-1231 on this pin has now come in four runs on two bases, always in the third round. A fix to
+try next is to take the wires off the nets of every start cell that abuts a new cell before the
+first route, so that the router computes their access points once, rather than in a second route
+of about 55 minutes.

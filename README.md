@@ -31,9 +31,11 @@ The abort revision is built by `make abort`, a script on the base's final databa
 (`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`. Its judged
 database, run a02, was built on r10r's final database, before the timing ECO became part of the
 finish; its verdict is below. It carries that base's timing and slew misses and router
-leftovers. `make abort` on e03's final database (run a05) was started and is not recorded here.
+leftovers. `make abort` on e03's final database (run a05) stopped in its router's third round on
+DRT-1231, as on r10r, and was stopped during its scripted second attempt for lack of time, so the
+abort revision on the committed base has not been built to the end or judged.
 Open items of both revisions stand in `signoff/pending`. Hand-off views of both revisions are
-built by `make views`; those in `build/views` were written from r10r and a02.
+built by `make views`; the base's were last written from e03, the abort revision's from a02.
 
 Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions. On this
 machine that is about 5 hours for the base, 80 minutes of timing ECO included, and 1.5 to 2.5 for the abort
