@@ -234,6 +234,19 @@ clock pin, the one nearest the mean arrival at both corners (in r10a
 cell. Each is read back once in sta with the netlist and both SPEF files, which shows that it reads
 cleanly and says nothing about slack.
 
+That read-back's ``check_setup`` warnings, on the base's views written from run e03:
+
+- In both modes, ``rst_n`` and ``reg_rst_n`` have no input delay, since each goes only into its
+  reset synchroniser, and the first stages of the three synchronisers
+  (``u_core_reset``, ``u_bridge_reset``, ``u_reg_reset``) are unconstrained endpoints.
+- In shift mode, 5,715 endpoints are unconstrained, among them the scan inputs of 3,660
+  registers, 4 of the ``scan_out`` ports and the SRAMs' write-data pins. Of those 3,660
+  registers, 3,579 are clocked through a clock gate within twelve stages of the tree (3,664 of
+  the block's registers are); the other 81 were not traced. With ``scan_enable`` held at 1, the
+  clock gate's test enable is held at 1, and OpenSTA then passes no clock edge through the gate,
+  so a top that times shift in OpenSTA with these views leaves those registers untimed. The
+  sign-off command times them, and its shift mode passed on e03.
+
 The Liberty models are written from the functional SDC, one corner a model, without its driving
 cells, since the chip adds its own drivers. They are for functional mode only. Scan shift must be
 timed flat with ``cle_slice_shift.sdc``, and the models carry the SRAM's typical view with its 10%
