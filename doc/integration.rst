@@ -266,12 +266,12 @@ open, while routing, DRC, LVS, hold, the clock checks, port skew and IR drop pas
 - the project's own clock aims (skew and insertion, port registers within 25 ps), which the
   sign-off clock checks do not hold.
 
-The abort revision's judged database (run a02) was built on r10r's final database, before the
-timing ECO became part of the finish, and carries that base's classes: setup -32.6 ps at SS on
-70 endpoints and -48.9 ps at ``result_data``, hold -11.0 ps at FF on nine scan inputs, 314 pins
-over the slew limit, and r10r's router leftovers, which it leaves in place. Its own logic keeps at
-least 101.2 ps of setup slack on estimates. The base's views in ``build/views/base/`` were last
-written from e03's final database, the abort revision's in ``build/views/abort/`` from a02's.
+The abort revision's judged database (run a06) was built on e03's final database. Routing, DRC,
+LVS, hold and its frozen checks pass, and it carries the base's classes: setup -16.8 ps at SS on
+the same 11 ``result_ready`` endpoints, -6.8 ps at ``result_data`` on 3, and 10 pins over the slew
+limit at SS (the base's 9 and one more on a base net), 1 at TT and 10 at FF. Its own logic keeps
+at least 105.0 ps of setup slack on estimates. The base's views in ``build/views/base/`` were last
+written from e03's final database, the abort revision's in ``build/views/abort/`` from a06's.
 
 Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
 and no figure taken from them is a sign-off figure.

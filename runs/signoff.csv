@@ -34,16 +34,16 @@ cle_slice_abort,bench_hashed_voxels_per_cycle,4
 cle_slice_abort,bench_isolated_first_beat_cycles,6
 cle_slice_abort,bench_traffic_end_ns,4231
 cle_slice_abort,bench_traffic_start_ns,2971
-cle_slice_abort,cell_area_um2,7308.33
+cle_slice_abort,cell_area_um2,7338.84
 cle_slice_abort,core_area_um2,65219.6
 cle_slice_abort,die_area_um2,68198.6
 cle_slice_abort,excepted_endpoints,364
 cle_slice_abort,exceptions,7
-cle_slice_abort,hold_slack_ns,-0.010953
+cle_slice_abort,hold_slack_ns,0.001862
 cle_slice_abort,max_delays_ns,1.111
 cle_slice_abort,period_ns,1.111
-cle_slice_abort,power_mw,67.0461
-cle_slice_abort,setup_slack_ns,-0.048922
+cle_slice_abort,power_mw,67.0392
+cle_slice_abort,setup_slack_ns,-0.016756
 cle_slice_abort,synth_cells,49972
 cle_slice_abort,timed_endpoints,23260
-cle_slice_abort,wire_length_um,1.17586e+06
+cle_slice_abort,wire_length_um,1.1698e+06

@@ -29,18 +29,21 @@ FF). Before the ECO (run r10) sign-off had left setup -30.1 ps, output setup -48
 
 The abort revision is built by `make abort`, a script on the base's final database
 (`flow/abort_eco.tcl`), and judged by `signoff run signoff/cle_slice_abort.toml`. Its judged
-database, run a02, was built on r10r's final database, before the timing ECO became part of the
-finish; its verdict is below. It carries that base's timing and slew misses and router
-leftovers. `make abort` on e03's final database (run a05) stopped in its router's third round on
-DRT-1231, as on r10r, and was stopped during its scripted second attempt for lack of time, so the
-abort revision on the committed base has not been built to the end or judged.
-Open items of both revisions stand in `signoff/pending`. Hand-off views of both revisions are
-built by `make views`; the base's were last written from e03, the abort revision's from a02.
+database is run a06, `make abort` on e03's final database; its verdict is below. Routing, DRC,
+LVS, hold and the frozen checks pass, and it carries the base's setup, output setup and slew
+misses (setup -16.8 ps, output setup -6.8 ps, 10 slew pins at SS). Open items of both revisions
+stand in `signoff/pending`. Hand-off views of both revisions are built by `make views`; the
+base's were last written from e03, the abort revision's from a06.
 
-Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions. On this
-machine that is about 5 hours for the base, 80 minutes of timing ECO included, and 1.5 to 2.5 for the abort
-revision, one after the other since each detailed route takes 35 to 47 GB, so it has not yet been
-run.
+Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions, and
+it is not declared. On this machine that is about 5 hours for the base, 80 minutes of timing ECO
+included, 2 h 25 min for the abort revision, and about 80 minutes for each sign-off run, one
+after the other since each detailed route takes 33 to 47 GB. A clean checkout of commit 1b7b181
+was built beside run a06, first with `make grt` and then with `make signoff`. Its global route
+gave r10's figures exactly (setup -112.0 ps and -1.28 ns of TNS after repair, hold +10.0 ps), and
+its detailed router repeated r10r's five rounds (36,827, 8,947, 7,492, 210 and 6
+violations, in 1 h 59 min). It was stopped unfinished in the base's timing ECO, so no verdict
+comes from it.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -52,28 +55,35 @@ The abort revision adds frame abort on the reserved ingest bit (interface specif
 Abort revision). Its RTL, model and testbench changes are patches in `eco/`, which `make
 eco-source` applies to a copy.
 
-`flow/abort_eco.tcl` adds the logic to the base's final database. On r10r's final database (run
-a02, `runs/a02-abort-route.rst`) it added 188 cells and moved none (limit 250), put both new flops
+`flow/abort_eco.tcl` adds the logic to the base's final database. On e03's final database (run
+a06, `runs/a06-abort-route.rst`) it added 189 cells and moved none (limit 250), put both new flops
 on the lane pending flops' clock leaf and in their scan chain, passed its own logic-simulation
-check against the patched netlist, and left every path that it joins at least 101.2 ps of setup
-slack on estimates (the plan asks for 40 ps). Its incremental detailed route stopped in its third
-round on DRT-1231 at a pin of a cell that it had not touched (`u_window.cont_depth[5]`, in a01, a02
-and a03 alike), cleared that cell's nets as scripted, and finished in a second attempt. The
-router's last report lists 192 markers around the new cells, while sign-off's routing check finds
-only the base's 5 leftovers and LVS passes; the difference was not traced.
+check against the patched netlist, and left every path that it joins at least 105.0 ps of setup
+slack on estimates (the plan asks for 40 ps; the refill paths had 128.2 ps and the accumulator
+clear 343.3 ps on e03 before the ECO). Its incremental detailed route stopped in its third round
+on DRT-1231 at a pin of a cell that it had not touched (`u_window.cont_depth[5]`, as in every
+abort run since a01, on both bases), cleared that cell's nets as scripted, and finished in a
+second attempt. The router's last report lists 168 markers around the new cells, while sign-off's
+routing check, DRC and LVS pass; the difference was not traced. `make abort` took 2 h 23 min.
 
-`signoff run signoff/cle_slice_abort.toml` judged a02 at commit 7592fd8:
-`SIGNOFF OPEN cle_slice_abort (not signed off): 25 passed; open: routing, drc, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record` (figures in `runs/signoff.csv`). Its open items are the base's: setup -32.6 ps and output
-setup -48.9 ps at SS, hold -11.0 ps at FF on 9 scan inputs, 314 pins over the slew limit, and the
-base's 5 router leftovers with the 2 DRC markers of one of them. Frozen, equivalence, LVS, bench
-and mutants (no survivor in that draw) passed.
+`signoff run signoff/cle_slice_abort.toml` judged a06 at commit 1b7b181, with the
+pending file of the commit that records it:
+`SIGNOFF OPEN cle_slice_abort (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record`
+(figures in `runs/signoff.csv`). Its open items are the base's paths: setup -16.8 ps
+on the 11 `result_ready` endpoints of the beat select and output setup -6.8 ps on 3 `result_data`
+endpoints at SS, and 10 pins over the slew limit at SS (the base's 9 and one more on a base net),
+1 at TT and 10 at FF. Hold passes at +1.9 ps. A first run on a06 ended in SIGNOFF FAIL only
+because the pending file still held the routing and DRC rows of a02, under which nothing failed;
+they were removed and the run repeated.
 
-`make checks-abort` passed on a02: 188 cells added, moved or resized; 2 new sinks, both on leaves
-of the base's tree; scan shift through all nine chains of the ECO netlist; and
-`abort_accept_cycles` 3 over 178 aborts. Six draws of sign-off's mutants check on the abort
-revision left survivors only on lines that the base already has. The bench's `hashed_short` and
-`back_to_back` runs gained a crossbar pass and window-filling frames that kill 16 of them, and
-the 11 left are listed in the slice plan (section Verification) as judged equivalent, not proved.
+`make checks-abort` passed on a06: 189 cells added, moved or resized; 2 new sinks, both on leaves
+of the base's tree; scan shift through all nine chains of the ECO netlist (4,380 flops); and
+`abort_accept_cycles` 3 over 178 aborts. In both of a06's sign-off runs the mutants check
+caught 30 of 30 and 20 of 20 mutants. Six earlier draws of that check on the abort revision left
+survivors only on lines that the base already has. The bench's
+`hashed_short` and `back_to_back` runs gained a crossbar pass and window-filling frames that kill
+16 of them, and the 11 left are listed in the slice plan (section Verification) as judged
+equivalent, not proved.
 
 ## Targets and results
 
@@ -86,10 +96,10 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, 5304b3c |
 | first result beat after the last voxel | at most 10 cycles | 9 | bench run workload, 5304b3c |
 | continuation after its parent, worst row | at most 6 cycles | 4 | bench run chains, 5304b3c |
-| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a02, `make checks-abort` at b388e1e |
-| abort revision: cells added or moved by the ECO | at most 250 | 188 added, 0 moved | a02, `make checks-abort` at b388e1e |
-| abort revision: new flops on leaf nets of the base's tree | every one | 2 of 2 | a02, `make checks-abort` at b388e1e |
-| abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a02, `make checks-abort` at b388e1e |
+| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a06, `make checks-abort` at 1b7b181 |
+| abort revision: cells added or moved by the ECO | at most 250 | 189 added, 0 moved | a06, `make checks-abort` at 1b7b181 |
+| abort revision: new flops on leaf nets of the base's tree | every one | 2 of 2 | a06, `make checks-abort` at 1b7b181 |
+| abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a06, `make checks-abort` at 1b7b181 |
 | die area | at most 68,200 um2 | 68,198.6 um2 (575.37 x 118.53 um) | r10 sign-off, 5304b3c |
 | utilization at the start | 46% | between 43.9% and 45.5% | e03, `make check-utilization` |
 | setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | -14.6 ps (11 endpoints), output setup -8.2 ps (3) | e03 sign-off, 76e305d |
@@ -127,7 +137,7 @@ sign-off timing.
 | `make eco-source` | the abort revision's sources: the base with `eco/*.patch` applied, under `build/eco/src` (`make -C build/eco/src bench` runs its bench) |
 | `make abort` | the abort revision: synthesis of the patched RTL as the reference, then the frame-abort ECO on the base's final database, routing, fill and GDS |
 | `make checks-abort` | the abort revision's own checks: cells added or moved, new flops on leaf nets of the base's tree, scan shift of the ECO netlist, `abort_accept_cycles` |
-| `make abort-picture` | routed layout picture of the abort revision (`runs/abort_routed.png` is a02's) |
+| `make abort-picture` | routed layout picture of the abort revision (`runs/abort_routed.png` is a06's) |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
 | `make signoff` | both revisions from a clean checkout to GDS, their own checks and `signoff run` on each |
 | `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
