@@ -47,16 +47,26 @@ checks: finish
 	echo "own checks passed"
 
 # Both revisions: the base to GDS, then the abort ECO on its final database. Every check and both
-# sign-off runs go ahead when an earlier one fails, and the target fails if any did.
+# sign-off runs go ahead when an earlier one fails, and the target fails if any did. The base's
+# own checks and sign-off run beside the abort build, and the abort's own checks beside its
+# sign-off; each side job writes its log under build/signoff, which is printed when it ends.
 ABORT_CONFIG := signoff/cle_slice_abort.toml
+SIGNOFF_LOGS := build/signoff/logs
 
 signoff: finish
 	$(MAKE) --no-print-directory routed-picture
-	@$(MAKE) --no-print-directory checks; checks=$$?; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; verdict=$$?; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	{ $(MAKE) --no-print-directory checks; checks=$$?; \
+	  $(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; verdict=$$?; \
+	  echo "$$checks $$verdict" > $(SIGNOFF_LOGS)/base.status; } > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory abort; abort=$$?; \
-	$(MAKE) --no-print-directory checks-abort; abort_checks=$$?; \
+	$(MAKE) --no-print-directory checks-abort > $(SIGNOFF_LOGS)/checks-abort.log 2>&1 & abort_checks_job=$$!; \
 	$(SIGNOFF) run $(ABORT_CONFIG) -j 8 --out build/signoff/abort; abort_verdict=$$?; \
+	wait $$abort_checks_job; abort_checks=$$?; \
+	echo "== abort own checks ($(SIGNOFF_LOGS)/checks-abort.log)"; cat $(SIGNOFF_LOGS)/checks-abort.log; \
+	wait $$base; \
+	echo "== base own checks and signoff ($(SIGNOFF_LOGS)/base.log)"; cat $(SIGNOFF_LOGS)/base.log; \
+	read checks verdict < $(SIGNOFF_LOGS)/base.status || { checks=1; verdict=1; }; \
 	echo "base: own checks $$checks, signoff $$verdict; abort: ECO $$abort, own checks $$abort_checks, signoff $$abort_verdict"; \
 	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$abort -eq 0 ] && [ $$abort_checks -eq 0 ] && [ $$abort_verdict -eq 0 ]
 
