@@ -113,7 +113,7 @@ First review
      - The zones did not fill the core, and the densest cut ignored the 0.25 global-route
        derating.
      - minor
-     - Zones restated, write data bus kept in the north channel. Our recount of the cut with the
+     - Zones restated, write data bus kept in the north channel. A recount of the cut with the
        platform's track pitches gives 76%.
      - first global route (congestion and layer usage)
    * - R16

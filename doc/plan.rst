@@ -6,7 +6,7 @@ Ulverston-CLE is the collision-bitmap lookup slice of the motion-planning proces
 the occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's edge bitmap from
 eight SRAM banks and ORs the bitmaps into one result bit per roadmap edge. The result leaves on the
 east edge as 256-bit beats, and the graph-search engine ORs the results of the 32 slices of the chip.
-We close the block flat in ASAP7 at 900 MHz (``clk``, 1,111 ps) and then add frame abort as a
+The block is closed flat in ASAP7 at 900 MHz (``clk``, 1,111 ps), and frame abort is then added as a
 functional ECO on the routed database.
 
 This document is the specification of the core and its physical plan. What is seen at the ports and
@@ -261,7 +261,7 @@ u_bridge_reset    ``reg_rst_n``    ``clk``              bridge ``clk`` half (req
                                                         acknowledge, read data)
 ================  ===============  ===================  =============================================
 
-We derive the minimum length from one edge lost to metastability in the first stage, two
+The minimum length is derived from one edge lost to metastability in the first stage, two
 synchronizer stages, and one edge at which the synchronous reset acts. The core clears completely at
 one edge, and the readout clears the accumulators at that edge too, so ``rst_n`` needs four edges.
 The register-port reset must also clear the bridge handshake on both sides before either side
@@ -293,7 +293,7 @@ the previous frame's readout running waits for it, so its first beat leaves at m
 its last voxel (10 at B = 5). A frame whose first beat is accepted only while its buffer is free
 cannot queue behind two frames, so this is the worst case for frames without continuations. A
 frame queued behind a frame with continuations waits for that frame, because results carry no frame
-number. We read the 10-cycle requirement as applying to a stream of frames without continuations.
+number. The 10-cycle requirement is read as applying to a stream of frames without continuations.
 
 A continuation is granted exactly 4 cycles after its parent, against a limit of 6, because a valid
 ``cont[b]`` always wins its bank and is never blocked.
@@ -371,7 +371,7 @@ Outline
 
 The core area is the cell area after scan plus eight macros of 33.25 x 84 um (2,793 um2 each,
 22,344 um2 in all), divided by the starting utilization of 0.46. The aspect ratio is 5:1, set by
-the column's slice pitch. We estimate 7,500 um2 of cells (about 54,000 cells at an average of
+the column's slice pitch. The estimate is 7,500 um2 of cells (about 54,000 cells at an average of
 0.14 um2), which gives
 
 - core area (7,500 + 22,344) / 0.46 = 64,900 um2;
@@ -467,13 +467,13 @@ Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps that tie the rails u
 and M9. The M5 straps of each rail are 10.8 um apart, the M8 straps are 0.6 um wide at a 10 um pitch
 and the M9 straps 1.6 um at 20 um. Each M5 strap meets every rail of its net with a via stack from
 M2, whose M3 and M4 pads stand in the cells' pin-access tracks, so the M5 pitch is kept as wide as
-the rails allow. We estimate the drop along a rail between feeds 10.8 um apart at about 1 uV, for
+the rails allow. The drop along a rail between feeds 10.8 um apart is estimated at about 1 uV, for
 7 uW per um2 of cells and the platform's M1 and M2 resistance. The via
 stack from an M5 strap to an M8 strap leaves an M6 pad as tall as the M8 strap, and the deck allows
 at most 640 nm (rule M6.W.2), which the 1.6 um M8 straps of runs r01 to r06 broke. The supply sources for the IR-drop analysis sit on the M9 straps under the bump sites, at an
 assumed pitch of 40 um per rail until the column's bump map is known. Each rail's bumps lie on a
 40 um square grid, and the VSS grid is offset from the VDD grid by half a pitch in both directions.
-We take a bump as a 16 um pad that contacts the M9 strap of its rail below it, so each bump feeds
+A bump is taken as a 16 um pad that contacts the M9 strap of its rail below it, so each bump feeds
 the strap at three points over the pad's width. ``flow/bump_sources.tcl`` snaps each site to its
 rail's nearest strap and writes the points for sign-off (``make power-sources``). The block is flat,
 so the whole 2% static IR-drop limit per rail is its own, with each bank taken at 5 mW.
@@ -484,13 +484,13 @@ Clocking
 ``clk`` enters on the west edge. A trunk runs along the strip, and its taps are delay-matched so
 that the tree is balanced rather than growing from west to east. Sign-off holds the registers on
 port paths (ingest and load in the west zone, the readout beside the scatter) within 30 ps of their
-mean arrival. We aim for all of them within 25 ps of each other at SS and FF, for under 50 ps of
+mean arrival. The aim is all of them within 25 ps of each other at SS and FF, for under 50 ps of
 global skew and for under 350 ps of insertion delay. The SRAM clock pins are clocked about 50 ps
 ahead of their bank's flops, which eases hold at the SRAM inputs and adds setup time after the
 218 ps read.
 
-We build the ``clk`` tree ourselves in ``flow/clock_tree.tcl``, ahead of the tree step, and leave
-only ``reg_clk`` to the tree builder. The builder put the banks and the clock gates on a macro
+The ``clk`` tree is the project's own, built by ``flow/clock_tree.tcl`` ahead of the tree step,
+which leaves only ``reg_clk`` to the tree builder. The builder put the banks and the clock gates on a macro
 tree of its own and delayed the register tree to match, with up to 20 buffers in series, three
 more under every clock gate, and its root in the middle of the strip (run r09). The script builds
 the tree in four parts, each found by query.
@@ -747,12 +747,12 @@ total                   94     and two flops
 
 Each ``abort_clear`` bit drives about 45 loads, which in the routed base lie between x = 126 and
 294 um (ingest, window entries, issue and continuation registers, SRAM stages, read registers and
-the clear registers). We estimate about 20 repeaters, so the ECO adds about 115 cells, within the
+the clear registers). The estimate is about 20 repeaters, so the ECO adds about 115 cells, within the
 250 cells that may be added or moved. The two flops take the places of the spare flops beside the
 window (x = 185 um) and beside the scatter (x = 285 um). Both are already on ``clk`` leaves and in
 scan chains, so the clock tree and the chains keep their structure. Their ``D`` paths start at the
-``ingest_reserved`` pin, whose 555 ps budget leaves 526 ps, and run 285 um at most, which we
-estimate at about 250 ps.
+``ingest_reserved`` pin, whose 555 ps budget leaves 526 ps, and run 285 um at most, estimated at
+about 250 ps.
 
 Slack to measure before the ECO
 -------------------------------
@@ -967,7 +967,7 @@ to 47.9%.
 Sign-off
 ========
 
-We harden no partition, and the block is flat, so sign-off's timing is the flat timing.
+No partition is hardened, and the block is flat, so sign-off's timing is the flat timing.
 
 The detailed router runs rounds 0 to 4 and stops there; what it leaves is reported and judged by
 the routing and LVS checks. Most of its work is done in round 3, so a run is judged at the end of

@@ -20,7 +20,7 @@ register through the SRAM enable gate to ``ce_in`` of the macro:
                                                          -2008.23   slack (VIOLATED)
 
 A 27 ns slew on a 2.3 fF load is no real delay. The flow's placement scripts were changed after this
-run, and the path is gone in r01b. We have not isolated the single cause.
+run, and the path is gone in r01b. The single cause was not isolated.
 
 r01b
 ----

@@ -2,14 +2,14 @@
 Run r02: cell count and EDGES choice
 =====================================
 
-We synthesized the slice with the project's flow (``make synth``, ORFS with Yosys read_slang,
+The slice was synthesized with the project's flow (``make synth``, ORFS with Yosys read_slang,
 ASAP7 LVT and SLVT at the slow corner, no ABC buffering removed) at four values of ``EDGES``, each as
 its own flow variant with ``VERILOG_TOP_PARAMS="EDGES n"``. The RTL was that of the first full-size
 commit. The cell counts are Yosys's ``stat`` totals, with the eight SRAMs.
 
 Run r01, the first placement at ``EDGES`` = 1,024, gave 65,461 instances after detailed placement,
 of which 7,107 are tap cells and 8 are SRAMs. That leaves 58,346 placed cells against 56,126 at its
-synthesis, a ratio of 1.040. We used that ratio to estimate the placed count of the other sizes.
+synthesis, a ratio of 1.040. That ratio gave the estimates of the placed count of the other sizes.
 
 =======  ==========  ==================  ===============  =========================
 EDGES    synthesis   estimated placed    area at synth    beats, chain rows
@@ -23,7 +23,7 @@ EDGES    synthesis   estimated placed    area at synth    beats, chain rows
 The scatter and its accumulators are the only part that scales, at about 3,100 synthesized cells
 for each step of 64 edges (one more edge group in both buffers).
 
-We chose ``EDGES`` = 832, the size nearest 50,000 placed cells. It keeps four result beats (the last
+``EDGES`` = 832 was chosen, the size nearest 50,000 placed cells. It keeps four result beats (the last
 carries 64 edges and a zero tail), five chain rows and 13 edge groups. The reference model gives the
 same throughput at 832 as at 1,024, and the queued first beat at 9 cycles
 (``python3 model/cle_model.py --report --edges 768 832 1024 1280``).
