@@ -88,7 +88,7 @@ The register port crosses to ``clk`` with a four-phase handshake through two-flo
 synchronizers, and the block bounds each crossing and each reset input to one core period with no
 hold check. The chip therefore needs no phase relation between the two clocks.
 
-We measured the insertion delay with ``make check-clock`` (``scripts/clock_skew.tcl``) on the final
+The insertion delay was measured with ``make check-clock`` (``scripts/clock_skew.tcl``) on the final
 routed database of run r10 with its SPEF and the flow SDC in functional mode, one corner at a
 time. An arrival is taken midway between the early and late latency of the rising edge, which is
 the latency without the 5% derates.
@@ -272,6 +272,11 @@ the same 11 ``result_ready`` endpoints, -6.8 ps at ``result_data`` on 3, and 10 
 limit at SS (the base's 9 and one more on a base net), 1 at TT and 10 at FF. Its own logic keeps
 at least 105.0 ps of setup slack on estimates. The base's views in ``build/views/base/`` were last
 written from e03's final database, the abort revision's in ``build/views/abort/`` from a06's.
+
+Release 1.0 (commit 7085727) rebuilt both revisions with ``make signoff`` from a clean checkout.
+Its final netlists, DEFs and SDCs equal e03's and a06's, so these views and figures are the
+release's. Sign-off's release bars fail on both revisions on slack and electrical, the classes
+above, and on nothing else.
 
 Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
 and no figure taken from them is a sign-off figure.

@@ -13,11 +13,25 @@ Routed layout of run e03 (RTL commit c92d02c, flow commit 76e305d), the wires of
 crossbar fills the middle, and the result bus leaves on M6 to the east edge. The placed picture,
 cells coloured by unit, is `runs/placed.png` (run r10).
 
-The block is **not signed off**, and release 1.0 is not declared. The committed flow is run r10's
+Release 1.0 is declared: it is commit 7085727, built by `make signoff` from a clean checkout
+(record in `runs/release-1.0.rst`). **Neither revision is signed off.** Its verdicts:
+
+- base: `SIGNOFF OPEN cle_slice (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+- abort revision: `SIGNOFF OPEN cle_slice_abort (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults`
+
+The own checks passed on both revisions except the clock aims of `make check-clock` on the base.
+The release bars (`signoff run --release`) fail on both revisions, on slack and electrical only:
+they admit no open item. The lock check was not applicable in the base's run of that build, since
+the checkout stood where the command finds no locked limits; `signoff lock` passed there
+afterwards, and the abort revision's run compared them. The release build repeated the committed
+runs exactly: the base's final netlist, DEF and SDC are e03's, and the abort revision's are a06's,
+so the figures below from e03 and a06 are the release's.
+
+The committed flow is run r10's
 (synthesis without OA33 and OA222, a clock tree built by `flow/clock_tree.tcl` with an H-tree
 trunk, clock gates at leaf level, local trees of fixed depth and SRAM clock buffers, and repair at
 global route) followed by the timing ECO on the routed database (`flow/eco.tcl`), which
-`make finish` now runs. Run e03 is that flow on r10r's routed database. `signoff run` judged its
+`make finish` runs. Run e03 is that flow on r10r's routed database. `signoff run` judged its
 final database in both modes and every corner, at commit 76e305d:
 `SIGNOFF OPEN cle_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 (figures in `runs/signoff.csv`, record in `runs/e02-timing-eco.rst`). Routing, DRC, LVS and hold
@@ -35,15 +49,10 @@ misses (setup -16.8 ps, output setup -6.8 ps, 10 slew pins at SS). Open items of
 stand in `signoff/pending`. Hand-off views of both revisions are built by `make views`; the
 base's were last written from e03, the abort revision's from a06.
 
-Release 1.0 needs one `make signoff` from a clean checkout, which rebuilds both revisions, and
-it is not declared. On this machine that is about 5 hours for the base, 80 minutes of timing ECO
-included, 2 h 25 min for the abort revision, and about 80 minutes for each sign-off run, one
-after the other since each detailed route takes 33 to 47 GB. A clean checkout of commit 1b7b181
-was built beside run a06, first with `make grt` and then with `make signoff`. Its global route
-gave r10's figures exactly (setup -112.0 ps and -1.28 ns of TNS after repair, hold +10.0 ps), and
-its detailed router repeated r10r's five rounds (36,827, 8,947, 7,492, 210 and 6
-violations, in 1 h 59 min). It was stopped unfinished in the base's timing ECO, so no verdict
-comes from it.
+On this machine the release build takes about 8 hours of stage time on its longest path. It ran in two invocations:
+the first, at commit 1b7b181, was stopped in the base's timing ECO, and the second, at 7085727
+(which changed only documents, run records, the pending file and the `signoff` target's order of
+jobs), went on from the routed database; `runs/release-1.0.rst` gives the times and the steps.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
@@ -139,7 +148,7 @@ sign-off timing.
 | `make checks-abort` | the abort revision's own checks: cells added or moved, new flops on leaf nets of the base's tree, scan shift of the ECO netlist, `abort_accept_cycles` |
 | `make abort-picture` | routed layout picture of the abort revision (`runs/abort_routed.png` is a06's) |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization, clock |
-| `make signoff` | both revisions from a clean checkout to GDS, their own checks and `signoff run` on each |
+| `make signoff` | both revisions from a clean checkout to GDS, their own checks and `signoff run` on each (the base's checks and sign-off run beside the abort build; side jobs' logs in `build/signoff/logs`) |
 | `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
 
 Each own check has a `-bad` target (`make check-scan-bad` and so on) that plants a fault and
