@@ -106,9 +106,10 @@ port_budget $register_edge [expr {0.4 * $register_period}] \
     [require_ports scan_in\[8\]] \
     [require_ports scan_out\[8\]]
 
-# Sign-off holds scan_enable in func and times it at 10 ns in shift. The flow, which leaves it free,
-# gives it the whole core period without an outside delay, still far tighter than shift mode.
-# With the tester's 40% it would set the flow's worst paths into the clock gates' test pins.
+# Sign-off holds scan_enable constant by case analysis in each mode, so it never times this port,
+# and its 40% budget there reaches no path. The flow, which leaves the port free, gives it the whole
+# core period without an outside delay: with the tester's 40% it would set the flow's worst paths
+# into the clock gates' test pins.
 set scan_enable_budget [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.4 * $core_period : 0}]
 port_budget $core_edge $scan_enable_budget [require_ports scan_enable] {}
 
