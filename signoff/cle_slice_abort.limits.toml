@@ -97,3 +97,8 @@ max = 6                         # worst issue delay of a continuation row after 
 [[goal]]
 figure = "die_area_um2"
 max = 68200                     # 575.37 x 118.53 um: 46% utilization of the frozen netlist at 5:1
+
+# FRAME ABORT
+[[goal]]
+figure = "bench_abort_accept_cycles"
+max = 3                         # the next frame's first voxel accepted within 3 cycles of an abort
