@@ -1383,7 +1383,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 source_step_tcl PRE DETAIL_ROUTE
 
 source [file join [file dirname [info script]] route_eco.tcl]
-route_with_access_retries abort_eco.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route
+route_with_access_retries abort_eco.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route 1
 check_antennas -report_file $::env(REPORTS_DIR)/abort_antennas.log
 
 # FILL
