@@ -86,7 +86,8 @@ in the last beat are 0.
 
 While ``result_valid`` is high and ``result_ready`` is low, ``result_valid``, ``result_last`` and
 ``result_data`` hold their values. After the last beat of a frame is accepted, the next frame's
-beat 0 can be shown in the next cycle. ``result_data`` is 0 while ``result_valid`` is low. With
+beat 0 can be shown in the next cycle. ``result_data`` and ``result_last`` are 0 while
+``result_valid`` is low. With
 ``result_ready`` high, a frame's beats are shown in consecutive cycles.
 
 The beats leave through an output stage of two entries, the shown beat and one beat behind it. A
@@ -130,8 +131,8 @@ The port uses a four-phase handshake on ``reg_clk``.
 #. The slice drops ``reg_ack`` at the next ``reg_clk`` edge.
 
 The host may raise the next request once it sees ``reg_ack`` low. With ``clk`` running and the core
-out of reset, ``reg_ack`` rises within 6 ``reg_clk`` edges of the first edge at which ``reg_req`` is
-high.
+out of reset, ``reg_ack`` rises at one of the 6 ``reg_clk`` edges that follow the first edge at which
+``reg_req`` is high. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low.
 
 ``reg_rdata`` changes only at the ``reg_clk`` edge at which ``reg_ack`` rises, and it holds its value
 at every other edge. A write does not change it, so after a write it still shows the data of the last
@@ -151,7 +152,8 @@ index    name              type  contents
                                  (``32'h0054_0340`` at 832 edges)
 0x02     ``STATUS``        RO    [0] buffer 0 holds a frame, [1] buffer 1 holds a frame,
                                  [2] a complete row waits for its SRAM write,
-                                 [3] a voxel waits in the issue window, others 0
+                                 [3] the issue window holds an entry at the start of the
+                                 cycle (lanes still in the skid buffer do not count), others 0
 0x03     ``FRAMES``        RW    [15:0] frames whose last result beat was accepted, [31:16] 0
 0x04     ``TABLE_ERRORS``  RW    [15:0] rows read with a table error, [31:16] 0
 0x05     ``ROW_DROPS``     RW    [15:0] rows and words dropped by the loader rules, [31:16] 0
@@ -164,8 +166,9 @@ waits for its write while ``load_ready`` is low out of reset. ``STATUS`` is a sn
 ``clk`` cycle of the access.
 
 The counters wrap at 16 bits and are cleared by the core reset only. A write loads
-``reg_wdata[15:0]``. An event reaches its counter up to 3 ``clk`` cycles after it is seen at the
-ports (the accepted last beat, the row read, the dropped word), and an event that reaches the counter
+``reg_wdata[15:0]``. An event reaches its counter up to 3 ``clk`` cycles after it is seen (the
+accepted last beat, the dropped word, and for a row read the cycle in which the row is in its bank's
+read register, the 3rd cycle after its grant), and an event that reaches the counter
 in the cycle of the write is added to the written value. A read returns the value before that
 cycle's events. ``TABLE_ERRORS`` counts one for every row read that has a valid segment with a group
 at or above ``EDGES``/64, or a valid link at depth ``CHAIN_ROWS``-1, or both. A bad segment is
@@ -193,8 +196,9 @@ the bank pipelines, the load path, the accumulators, the readout, ``STATUS`` and
   (the 4th with a late synchronizer), so a transfer offered in the first cycle after the reset is
   accepted one cycle later.
 - A transfer accepted before the first reset edge is lost with the rest of the core's state.
-- The table rows in the SRAMs are kept. A write that has reached its bank's issue register is
-  completed at the next edge, and any other row that was being loaded is lost.
+- The table rows in the SRAMs are kept. A write that is in its bank's issue register before the
+  first reset edge is completed at that edge; a write that would enter it at that edge is lost with
+  the rest, as is any other row that was being loaded.
 - Every frame is discarded. No beat of a frame that was open, ended or being read out is sent after
   the reset, and the next beat accepted starts a new frame.
 - The register port keeps working. An access that reaches the core during the reset waits for its
@@ -213,7 +217,8 @@ Register-port reset alone
 -------------------------
 
 The register-port reset clears the ``reg_clk`` front end at the 3rd ``reg_clk`` edge after
-``reg_rst_n`` falls (the 4th with a late synchronizer), so ``reg_ack`` falls by then. The bridge's
+``reg_rst_n`` falls (the 4th with a late synchronizer), so ``reg_ack`` falls by then. Until then it
+can still rise for a request captured before ``reg_rst_n`` fell. The bridge's
 ``clk`` half is reset through its own synchronizer. ``reg_rdata`` has no specified value until the
 next read. The core, its registers and its counters are not touched. A write that was in flight is
 made exactly once or not at all, and never in part. A request captured before the reset is never
@@ -231,12 +236,13 @@ case                                                      outcome
 loader write against a read of the same row               A frame whose first beat is accepted after ``load_ready`` has
                                                           risen again reads the new row. A frame whose last result beat
                                                           was accepted before word 3 reads the old row. A frame in flight
-                                                          between the two reads either, whole, per row. The loader must
+                                                          between the two reads either, whole, at each read, so a frame
+                                                          that reads the row twice can OR both versions. The loader must
                                                           not rewrite rows that frames in flight use when results must be
                                                           consistent.
 loader write against a continuation in the same bank      The continuation is served first. The write waits while the
-                                                          bank's read register holds a link, and it never delays or drops
-                                                          a continuation.
+                                                          bank's read register holds a link that is followed, and it
+                                                          never delays or drops a continuation.
 register write against a counter event                    The written value plus the event when both land in the same
                                                           cycle. Earlier events are overwritten, later ones added.
 register read against a counter event                     The read returns the value before the event of that cycle.

@@ -277,8 +277,8 @@ synchronizer      input            clock                resets
 u_core_reset      ``rst_n``        ``clk``              ingest, window, banks, load, scatter clear,
                                                         readout, core registers and counters
 u_reg_reset       ``reg_rst_n``    ``reg_clk``          register-port front end
-u_bridge_reset    ``reg_rst_n``    ``clk``              bridge ``clk`` half (request synchronizer,
-                                                        acknowledge, read data)
+u_bridge_reset    ``reg_rst_n``    ``clk``              bridge ``clk`` half (the acknowledge; an
+                                                        access waits for it too)
 ================  ===============  ===================  =============================================
 
 The minimum length is derived from one edge lost to metastability in the first stage, two
