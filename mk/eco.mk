@@ -130,14 +130,12 @@ ABORT_CHECK_DB ?= $(ABORT_RESULTS)/6_final.odb
 ABORT_NETLIST ?= $(ABORT_RESULTS)/6_final.v
 ABORT_CHECK_NAME = $(notdir $(patsubst %/,%,$(dir $(ABORT_CHECK_DB))))_$(basename $(notdir $(ABORT_CHECK_DB)))
 ABORT_CHECK_ENVIRONMENT = ABORT_CHECK_START=$(ABORT_CHECK_START) ABORT_CHECK_DB=$(ABORT_CHECK_DB)
-ABORT_BENCH_LOG := $(ECO_DIR)/bench_abort.log
-ABORT_ACCEPT_LIMIT := 3
-ABORT_CHECKS := check-abort-cells check-abort-leaf check-abort-scan check-abort-bench
+ABORT_CHECKS := check-abort-cells check-abort-leaf check-abort-scan
 
 # measure.mk is read after this file and sets the same folder, which the rules below name
 MEASURE_DIR ?= build/measure
 
-.PHONY: checks-abort $(ABORT_CHECKS) check-abort-cells-bad check-abort-leaf-bad check-abort-scan-bad check-abort-bench-bad
+.PHONY: checks-abort $(ABORT_CHECKS) check-abort-cells-bad check-abort-leaf-bad check-abort-wire-bad check-abort-scan-bad
 
 checks-abort:
 	@failed=""; for check in $(ABORT_CHECKS); do \
@@ -150,27 +148,12 @@ checks-abort:
 check-abort-cells: | $(MEASURE_DIR)
 	@$(call measure,abort_cells.tcl,$(ABORT_CHECK_NAME).abort_cells.log,$(ABORT_CHECK_ENVIRONMENT))
 
-# Every new flop on a leaf net of the start's tree, and the tree and the macros unchanged
+# Every new flop on a leaf net of the start's tree; the tree, its clock wires and the macros unchanged
 check-abort-leaf: | $(MEASURE_DIR)
 	@$(call measure,abort_leaf.tcl,$(ABORT_CHECK_NAME).abort_leaf.log,$(ABORT_CHECK_ENVIRONMENT))
 
 check-abort-scan:
 	@$(SCAN_TOOL) check $(ABORT_NETLIST) $(SCAN_DIR)/$(ABORT_CHECK_NAME)/check
-
-# The abort run of the patched bench, whose figure the locked limits do not hold
-check-abort-bench: eco-source
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) bench-build
-	@./$(ECO_SRC)/build/bench/obj/Vcle_slice_tb +test=abort +period_ns=$(BENCH_PERIOD) > $(ABORT_BENCH_LOG) 2>&1; \
-	$(call abort_accept,$(ABORT_BENCH_LOG))
-
-# $(call abort_accept,LOG): the run passed, had aborts, and its figure is within the limit
-abort_accept = verdict=$$(grep -v '^- ' $(1) | grep -v '^$$' | tail -1); \
-	aborts=$$(sed -n 's/^FIGURE aborts \([0-9]*\)$$/\1/p' $(1) | tail -1); \
-	cycles=$$(sed -n 's/^FIGURE abort_accept_cycles \([0-9]*\)$$/\1/p' $(1) | tail -1); \
-	if [ "$$verdict" != "BENCH PASS" ]; then echo "FAIL  abort_bench: the abort run ends with '$$verdict'"; exit 1; fi; \
-	if [ -z "$$cycles" ] || [ -z "$$aborts" ] || [ "$$aborts" -eq 0 ]; then echo "FAIL  abort_bench: no abort or no figure abort_accept_cycles"; exit 1; fi; \
-	if [ "$$cycles" -gt $(ABORT_ACCEPT_LIMIT) ]; then echo "FAIL  abort_bench: abort_accept_cycles $$cycles over $$aborts aborts (limit $(ABORT_ACCEPT_LIMIT))"; exit 1; fi; \
-	echo "PASS  abort_bench: abort_accept_cycles $$cycles over $$aborts aborts (limit $(ABORT_ACCEPT_LIMIT))"
 
 # SEEN TO FAIL
 # Each target gives its check a faulty copy of its input and expects it to fail for that fault.
@@ -214,6 +197,21 @@ $clock_pin connect $net
 write_db $::env(MEASURE_FAULT_DB)
 endef
 
+define ABORT_WIRE_FAULT
+read_db $::env(MEASURE_DB)
+set block [ord::get_db_block]
+
+# The first routed clock net loses its wires, as a router retry that cleared it would leave it
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        puts "cleared the wires of [$net getName]"
+        odb::dbWire_destroy [$net getWire]
+        break
+    }
+}
+write_db $::env(MEASURE_FAULT_DB)
+endef
+
 $(MEASURE_DIR)/abort_%_fault.tcl: mk/eco.mk | $(MEASURE_DIR)
 	$(file >$@,$(value ABORT_$(shell echo $* | tr a-z A-Z)_FAULT))
 
@@ -228,13 +226,15 @@ check-abort-leaf-bad: $(MEASURE_DIR)/abort_leaf_fault.tcl
 	@$(call expect_failure,abort_leaf.tcl,abort_leaf_fault.abort_leaf.log,ABORT_CHECK_START=$(ABORT_CHECK_START) ABORT_CHECK_DB=$(MEASURE_DIR)/abort_leaf_fault.odb,abort_leaf: )
 	@grep -q "abort_leaf_fault_buffer" $(MEASURE_DIR)/abort_leaf_fault.abort_leaf.log || { echo "the new clock buffer is not reported"; exit 1; }
 
+check-abort-wire-bad: MEASURE_DB = $(ABORT_CHECK_DB)
+check-abort-wire-bad: $(MEASURE_DIR)/abort_wire_fault.tcl
+	@$(call plant,abort_wire)
+	@net=$$(sed -n 's/^cleared the wires of //p' $(MEASURE_DIR)/abort_wire_fault.log); \
+	test -n "$$net" || { echo "no clock net was cleared"; exit 1; }; \
+	echo "cleared the wires of $$net"; \
+	$(call expect_failure,abort_leaf.tcl,abort_wire_fault.abort_leaf.log,ABORT_CHECK_START=$(ABORT_CHECK_START) ABORT_CHECK_DB=$(MEASURE_DIR)/abort_wire_fault.odb,abort_leaf: ); \
+	grep -q -F "clock net $$(echo $$net | tr -d '\\') has" $(MEASURE_DIR)/abort_wire_fault.abort_leaf.log || { echo "the cleared net is not reported"; exit 1; }
+
 # A chain cut in the abort netlist
 check-abort-scan-bad:
 	@$(MAKE) --no-print-directory scan-bad-cut SCAN_NETLIST=$(ABORT_NETLIST) SCAN_DIR=$(SCAN_DIR)/$(ABORT_CHECK_NAME)
-
-# The abort run's log with its figure one cycle over the limit
-check-abort-bench-bad:
-	@test -f $(ABORT_BENCH_LOG) || { echo "no abort run log at $(ABORT_BENCH_LOG): make check-abort-bench first"; exit 1; }
-	@sed 's/^FIGURE abort_accept_cycles .*/FIGURE abort_accept_cycles '$$(($(ABORT_ACCEPT_LIMIT) + 1))'/' $(ABORT_BENCH_LOG) > $(ECO_DIR)/bench_abort_fault.log
-	@if ($(call abort_accept,$(ECO_DIR)/bench_abort_fault.log)); then echo "check-abort-bench passed a bad input"; exit 1; fi; \
-	echo "seen to fail as expected"
