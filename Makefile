@@ -4,15 +4,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 CONFIG := signoff/cle_slice.toml
+ABORT_CONFIG := signoff/cle_slice_abort.toml
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test signoff-function signoff-early checks signoff ci
+.PHONY: help test signoff-function signoff-function-abort signoff-early checks signoff ci
 
 help:
 	@echo "make test              model report, issue-window unit bench, top-level bench"
 	@echo "make signoff-function  signoff: lock, design, bench, coverage, mutants"
+	@echo "make signoff-function-abort  the same five checks on the abort revision's patched sources"
 	@echo "make global-place      synthesis, scan, floorplan and global placement (as far as CI runs)"
 	@echo "make place             synthesis, scan, floorplan and placement"
 	@echo "make check-placed      floorplan and scan targets on the placed design"
@@ -32,7 +35,11 @@ test: model-report test-window bench
 
 # SIGN-OFF
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# The abort revision's function checks run on the patched copy (make eco-design)
+signoff-function-abort: eco-design
+	$(SIGNOFF) run $(ABORT_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-abort
 
 signoff-early: early
 
@@ -51,7 +58,6 @@ checks: finish
 # sign-off runs go ahead when an earlier one fails, and the target fails if any did. The base's
 # own checks and sign-off run beside the abort build, and the abort's own checks beside its
 # sign-off; each side job writes its log under build/signoff, which is printed when it ends.
-ABORT_CONFIG := signoff/cle_slice_abort.toml
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff: finish
@@ -72,5 +78,5 @@ signoff: finish
 	[ $$checks -eq 0 ] && [ $$verdict -eq 0 ] && [ $$abort -eq 0 ] && [ $$abort_checks -eq 0 ] && [ $$abort_verdict -eq 0 ]
 
 ci:
-	$(MAKE) --no-print-directory signoff-function test global-place
+	$(MAKE) --no-print-directory signoff-function signoff-function-abort test global-place
 	$(MAKE) --no-print-directory check-placed signoff-early PLACEMENT=global-place
