@@ -53,8 +53,12 @@ The abort revision has not been judged on e05. `make abort` on e05 (run a07) add
 moved none, and left every path that it joins at least 46.4 ps of setup slack on estimates (the
 plan asks for 40 ps). Its detailed route, the first with the start cells' nets near new cells
 cleared before routing (2,908 nets), ended in one attempt with no marker and no DRT-1231, in
-1 h 03 min (`runs/n1-new-base.rst`). Its cell count, leaf and scan checks pass; its bench check
-was stopped without a result, and its sign-off has not run.
+1 h 03 min (`runs/n1-new-base.rst`). Its cell count, leaf and scan checks pass, and its sign-off
+has not run. The leaf check then compared the tree's cells and sinks only; it now also compares
+every clock net's routed wires with the base's, which a07 has not been held to. The abort
+revision's function checks (`make signoff-function-abort`, which CI runs) pass at commit 4cfcfe7:
+bench, coverage (lines 99.2%, branches 96.9%) and mutants (30 of 30, 20 of 20), with
+`abort_accept_cycles` 3 over 178 aborts.
 **Neither revision of the current commit is signed off.**
 
 Release 1.0's flow was run r10's
@@ -86,7 +90,7 @@ jobs), went on from the routed database; `runs/release-1.0.rst` gives the times 
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Line and branch coverage
-(90%) and the mutants run in CI with the rest of the function checks.
+(90%) and the mutants run in CI with the rest of the function checks, for both revisions.
 
 ## Abort revision
 
@@ -135,7 +139,7 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, bbb8f5a |
 | first result beat after the last voxel | at most 10 cycles | 10 (7 with the readout idle) | bench run workload, bbb8f5a |
 | continuation after its parent, worst row | at most 6 cycles | 4 | bench run chains, bbb8f5a |
-| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a06, `make checks-abort` at 1b7b181 |
+| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | `make signoff-function-abort` at 4cfcfe7 (sign-off's goal `bench_abort_accept_cycles`) |
 | abort revision: cells added or moved by the ECO | at most 250 | 189 added, 0 moved | a06, `make checks-abort` at 1b7b181 |
 | abort revision: new flops on leaf nets of the base's tree | every one | 2 of 2 | a06, `make checks-abort` at 1b7b181 |
 | abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a06, `make checks-abort` at 1b7b181 |
@@ -167,6 +171,7 @@ sign-off timing.
 |---|---|
 | `make test` | reference model report, issue-window unit bench, top-level bench |
 | `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make signoff-function-abort` | the same five checks on the abort revision's patched sources |
 | `make global-place` | synthesis, scan swap, floorplan, power grid, global placement and scan stitching (as far as CI runs) |
 | `make place` | the same, then legal placement |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
@@ -175,13 +180,13 @@ sign-off timing.
 | `make views` | hand-off views of both revisions: GDS, netlist, LEF, a Liberty model and SPEF for each corner, an SDC for each mode (`VIEWS_REVISIONS=base` before the abort database exists) |
 | `make eco-source` | the abort revision's sources: the base with `eco/*.patch` applied, under `build/eco/src` (`make -C build/eco/src bench` runs its bench) |
 | `make abort` | the abort revision: synthesis of the patched RTL as the reference, then the frame-abort ECO on the base's final database, routing, fill and GDS |
-| `make checks-abort` | the abort revision's own checks: cells added or moved, new flops on leaf nets of the base's tree, scan shift of the ECO netlist, `abort_accept_cycles` |
+| `make checks-abort` | the abort revision's own checks: cells added or moved, new flops on leaf nets of the base's tree with the tree's cells and every clock net's wires kept, scan shift of the ECO netlist |
 | `make abort-picture` | routed layout picture of the abort revision (`runs/abort_routed.png` is a06's) |
 | `make checks` | the own checks: scan shift, four-state reset, SLVT share, utilization (on the floorplan's database), clock |
 | `make port-paths` | the result port paths of the final database at SS, stage by stage, with places, routed layers and the beat select fan-out (`MEASURE_DB`, `MEASURE_SPEF`) |
 | `make eco-parasitics` | the timing ECO's changed nets on placement estimates, global-route parasitics and extraction |
 | `make signoff` | both revisions from a clean checkout to GDS, their own checks and `signoff run` on each (the base's checks and sign-off run beside the abort build; side jobs' logs in `build/signoff/logs`) |
-| `bash .ci/run` | what CI runs: function checks and unit tests beside the flow through placement |
+| `bash .ci/run` | what CI runs: the function checks of both revisions and the unit tests beside the flow through placement |
 
 Each own check has a `-bad` target (`make check-scan-bad` and so on) that plants a fault and
 expects the check to fail. Build outputs go to `build/`. The specification (Ulverston-CLE slice
