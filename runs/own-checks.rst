@@ -83,3 +83,29 @@ The other checks of ``check-placed`` read the same on both databases of r10. The
 touches no rail. After global placement the gates check that every supply pin is on a net and
 that ``check_setup`` is clean.
 
+
+Clock wires in the abort leaf check
+===================================
+
+``check-abort-leaf`` also compares every clock net's routed wires, decoded into merged centre-line
+intervals per layer and track, vias and patches. ``make check-abort-wire-bad`` on run e06's final
+database, given as both start and result, cleared the first routed clock net in a copy; the
+check named it and failed (it also reports that the copy has no new sink):
+
+::
+
+    803 routed clock nets in the start with 64065 wire shapes: 802 with equal wires, 0 that keep theirs and add 0 shapes for new sinks
+    clock net clock_sram_net_1 has 19 of its 19 wire shapes changed and 0 new
+    FAIL  abort_leaf: the result has no new sink
+    seen to fail as expected
+
+On the abort revision's database of run a08 the check failed on the good input, three clock nets
+having been rerouted by the ECO's detailed route (``n8-committed-flow.rst``):
+
+::
+
+    803 routed clock nets in the start with 64065 wire shapes: 800 with equal wires, 0 that keep theirs and add 0 shapes for new sinks
+    clock net clock_local_net_28 has 100 of its 134 wire shapes changed and 66 new
+    clock net clock_local_net_27 has 0 of its 107 wire shapes changed and 1 new
+    clock net clock_local_net_44 has 46 of its 134 wire shapes changed and 18 new
+    FAIL  abort_leaf: 3 changes to the clock tree, its sinks or the macros
