@@ -154,3 +154,42 @@ violations in 49.6 min.
   ``clock_local_net_27`` (1 new), leaves without a new sink, changed too. No retry ran, so the
   detailed router's own rounds moved these wires: the ECO keeps clock nets out of its clean-up and
   its retry, but does not fix their wires against the router.
+
+Sign-off of a08
+===============
+
+``signoff run signoff/cle_slice_abort.toml --record`` (12 jobs) judged a08 with commit 8de672f's
+pending file, whose abort rows still named run a06's items. Lines of the checks that had ended
+when this record was written:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/shift/SS: 29 pins over; worst abort_cell_167/A1 0.4668 ns (at most 0.32), spare_scatter_bufx2_0/A 0.4664 ns (at most 0.32)
+            fail slew/shift/TT: 8 pins over; worst spare_scatter_bufx2_0/A 0.4403 ns (at most 0.32), abort_cell_192/A 0.4368 ns (at most 0.32)
+            fail slew/shift/FF: 5 pins over; worst spare_scatter_bufx2_0/A 0.428 ns (at most 0.32), abort_cell_192/A 0.4234 ns (at most 0.32)
+            (func: the same three)
+    FAIL  slack        31 of 37 items passed
+            fail hold/func/TT: -0.004592 ns (at least 0), u_ingest.lane_pending[1]$_SDFF_PN0_/QN to u_ingest.slot_frame[0]$_DFFE_PP_/SI; 1 of 12447 endpoints miss
+            fail hold/func/FF: -0.010594 ns (at least 0), u_ingest.lane_pending[1]$_SDFF_PN0_/QN to u_ingest.slot_frame[0]$_DFFE_PP_/SI; 4 of 12447 endpoints miss, by 0.0126 ns in all
+            (shift: the same two)
+            fail pending/output_setup/func/SS: nothing fails under the pending row cle_slice_abort:slack:output_setup/func/SS: remove the row
+            fail setup/func/SS: -0.007081 ns (at least 0), gen_bank[1].u_bank.link_frame$_DFF_P_/QN to u_scatter.gen_gate_buffer[1].gen_gate_group[11].u_clock_gate.u_icg/ENA; 7 of 12452 endpoints miss, by 0.02399 ns in all
+
+Lock, size, structure, placement, grid, crossings, design, equivalence, macros, frozen,
+parasitics, corners, LVS, RTL match, exceptions, clocks, constrained, SDC, bench and coverage had
+passed; power, IR drop, DRC, routing, gate-level simulation, mutants and goals had not ended.
+
+- **Setup.** The miss is a base path that the ECO does not join: e06 passes it by +18.6 ps. The
+  ECO's reroute (368 nets, and 2,950 nets near new cells cleared before the route) or its new
+  cells took 25.7 ps from it; the ECO's own slack report covers only the paths that it joins.
+- **Hold.** The worst miss is a scan path: ``u_ingest.lane_pending[1]/QN`` drives
+  ``u_ingest.slot_frame[0]/SI`` with no cell between. The other endpoints were not read.
+- **Slew.** ``abort_cell_167`` (OA221x2) sits 102 um east of its driver
+  ``gen_bank[6].u_bank.sram_frame``, and ``abort_net_182`` runs from one BUFx4f at x = 131 um to six
+  loads up to x = 279 um, ``spare_scatter_bufx2_0`` among them. The ECO checks the setup of the
+  paths that it joins, not the slew of its own nets.
+
+The pending file's abort rows were then restated from these items. The abort ECO is to mend them
+at their causes, and to fix the clock nets' wires against the router, before the abort revision
+is judged again.

@@ -5,9 +5,9 @@ occupied voxels of its 1,024-voxel region, four per cycle, reads each voxel's ed
 SRAM banks (`fakeram7_256x256`) and ORs the bitmaps into one result bit per roadmap edge, which leave
 on the east edge as 256-bit beats. The block is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Routed layout of run e05, wires of M2 to M7](runs/routed.png)
+![Routed layout of run e06, wires of M2 to M7](runs/routed.png)
 
-Routed layout of run e05 (RTL commit a842ee0, flow commit bef46d9), the wires of M2 (blue), M3
+Routed layout of run e06 (RTL commit a842ee0, flow commit a0002db), the wires of M2 (blue), M3
 (green), M4 (red), M5 (purple), M6 (orange) and M7 (cyan) drawn from the final GDS by
 `flow/wire_picture.py`. The eight SRAMs stand on the south edge in four pairs; the scatter's
 crossbar fills the middle, and the result bus leaves on M6 to the east edge. The placed picture,
@@ -34,31 +34,42 @@ with the readout 350 um from the result pins (`runs/e03-port-paths.rst`); the fi
 now leaves in 7 cycles, 10 behind a previous frame's readout. The flow sizes the outline at 46% of
 the synthesized netlist, estimates wires with e03's extracted figures, limits wires to 120 um
 between repeaters, draws the clock trunk and tap feeds at twice the spacing on M4 to M7, routes by
-resistance, and mends hold in the timing ECO from the extracted figures. Run e05 is the new base's
-final database (`runs/n1-new-base.rst`): run n4's global route with the trunk's rule brought to
-the layers' minimum width (run n5), routed on 14 threads and taken through the timing ECO.
-`signoff run` judged it with the pending file of the commit that records it:
+resistance, and mends hold in the timing ECO from the extracted figures. Run e06 is the new base's
+final database (`runs/n8-committed-flow.rst`): the committed flow, its timing ECO included, run by
+`make finish` from an empty build at commit a0002db in 3 h 51 min. `signoff run` judged it with
+the pending file of commit 52d8356:
 
-- base (e05): `SIGNOFF OPEN cle_slice (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- base (e06): `SIGNOFF OPEN cle_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 
-Setup (+19.8 ps at SS), output setup (+236.7 ps), hold (+1.3 ps at FF, on the `load_data` port
-paths), slew, the clock checks, routing, DRC, LVS and the function checks pass. The one open item
-is static IR drop on VDD: 2.0007% against the limit of 2%, at (175.1, 81.3 um); VSS reads 1.57%.
-No change to the power grid has been tried for it yet (`signoff/pending`). The record check wrote
-the run's figures to `runs/signoff.csv`. The own checks pass on e05 except the plan's clock aims:
-`make check-clock` reads 63.5 ps of skew and 465.2 ps of insertion at SS, and the port registers
-47.9 ps apart.
+Setup (+18.6 ps at SS), output setup (+236.6 ps), static IR drop (VDD 1.88%, VSS 1.57%), the
+clock checks, routing, DRC, LVS and the function checks pass. Open: hold at FF, -1.06 ps on three
+`load_data` port paths, and one pin over the slew limit at SS (0.3222 ns against 0.32); both are
+left after the timing ECO's own route, since the ECO mends hold and slew before it and does not
+look again (`signoff/pending`). The record check wrote the run's figures to `runs/signoff.csv`.
+The own checks pass on e06 except the plan's clock aims: `make check-clock` reads 63.6 ps of skew
+and 471.4 ps of insertion at SS, and the port registers 49.4 ps apart.
 
-The abort revision has not been judged on e05. `make abort` on e05 (run a07) added 191 cells and
-moved none, and left every path that it joins at least 46.4 ps of setup slack on estimates (the
-plan asks for 40 ps). Its detailed route, the first with the start cells' nets near new cells
-cleared before routing (2,908 nets), ended in one attempt with no marker and no DRT-1231, in
-1 h 03 min (`runs/n1-new-base.rst`). Its cell count, leaf and scan checks pass, and its sign-off
-has not run. The leaf check then compared the tree's cells and sinks only; it now also compares
-every clock net's routed wires with the base's, which a07 has not been held to. The abort
-revision's function checks (`make signoff-function-abort`, which CI runs) pass at commit 4cfcfe7:
-bench, coverage (lines 99.2%, branches 96.9%) and mutants (30 of 30, 20 of 20), with
-`abort_accept_cycles` 3 over 178 aborts.
+The base before it, e05, was run n4's global route with the trunk's rule changed in place by
+`scripts/trunk_rule_width.tcl` (it ran at commit ef1585a and is not part of the build), routed
+and taken through the timing ECO. It passed hold (+1.3 ps) and slew and missed IR drop on VDD by
+0.0007% (`runs/n1-new-base.rst`).
+
+`make abort` on e06 (run a08) added 191 cells and moved none, and left every path that it joins at
+least 52.2 ps of setup slack on estimates (the plan asks for 40 ps). Its route ended in one
+attempt with no marker and no DRT-1231, in 50 min. Its cell count and scan checks pass. Its leaf
+check fails: the new flops sit on a leaf of e06's tree and the tree's cells are unchanged, but
+three clock nets' wires are not (the leaf that took the new flops, 100 of 134 shapes changed, and
+two leaves without a new sink), moved by the detailed router's own rounds (`signoff/pending`,
+`runs/n8-committed-flow.rst`). `signoff run signoff/cle_slice_abort.toml --record` judged a08 with commit 8de672f's pending
+file, which still held run a06's rows. Of its checks that had ended when this was written, slack
+fails (setup -7.1 ps at SS on 7 clock-gate enables that e06 passes by +18.6 ps; hold -10.6 ps at FF
+on the scan path `u_ingest.lane_pending[1]` to `u_ingest.slot_frame[0]`) and electrical fails (29
+pins over the slew limit at SS, 8 at TT, 5 at FF, the worst two on the ECO's own cells and nets);
+frozen, equivalence, structure, crossings, LVS, clocks, bench and coverage pass. The abort
+revision's pending rows now name a08's items. The abort revision's function checks (`make signoff-function-abort`, which CI
+runs) pass at commit 4cfcfe7: bench, coverage (lines 99.2%, branches 96.9%) and mutants (30 of 30,
+20 of 20), with `abort_accept_cycles` 3 over 178 aborts; sign-off now holds that figure to the
+requirements' 3 cycles as a goal.
 **Neither revision of the current commit is signed off.**
 
 Release 1.0's flow was run r10's
@@ -145,19 +156,19 @@ sign-off timing.
 | abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,380 flops | a06, `make checks-abort` at 1b7b181 |
 | die area | at most 68,200 um2 | 66,067 um2 (566.17 x 116.69 um); release 1.0: 68,198.6 um2 | n1 floorplan, a842ee0; r10 sign-off, 5304b3c |
 | utilization at the start | 46% | 46.6% on the floorplan's database; release 1.0: 44.5% | n1 and e03, `make check-utilization` |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +19.8 ps, output setup +236.7 ps; release 1.0: -14.6 ps, output -8.2 ps | e05 sign-off, flow bef46d9 |
-| hold at FF, 8 ps | at least 0 | +1.3 ps (`load_data[38]`); release 1.0: +2.1 ps | e05 sign-off, flow bef46d9 |
-| slew | 0.32 ns | 0 pins over, worst 0.317 ns at SS; release 1.0: 9 pins over | e05 sign-off, flow bef46d9 |
-| port registers from their mean | 55.6 ps | 34.9 ps at SS | e05 sign-off, flow bef46d9 |
-| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 63.5 ps, 465.2 ps at SS; 36.8 ps, 305.9 ps at FF | e05, `make check-clock` on the final database (fails) |
-| SLVT share | at most 28% of cells | 6.1% | e05, `make check-vt` |
-| global route overflow | none | 4 (M6) | n4, a842ee0 |
-| static IR drop | under 2% per rail | VDD 2.0007% (fails), VSS 1.57%; release 1.0: 1.57% | e05 sign-off, flow bef46d9 |
-| detailed routing | no violations | none after the timing ECO's route; sign-off routing check passes | e05, flow bef46d9 |
-| DRC | clean | pass, on the 137 of 684 windows drawn | e05 sign-off, flow bef46d9 |
-| LVS | clean | pass | e05 sign-off, flow bef46d9 |
-| sign-off function and logic checks | pass | pass: bench, coverage, mutants, equivalence, RTL match, gate-level simulation, structure, crossings | e05 sign-off, flow bef46d9 |
-| own checks on the final netlist | pass | scan shift of all nine chains (4,894 flops) and the SRAM enables, four-state reset: pass | e05, `make check-scan`, `make check-xprop` |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +18.6 ps, output setup +236.6 ps; release 1.0: -14.6 ps, output -8.2 ps | e06 sign-off, flow a0002db |
+| hold at FF, 8 ps | at least 0 | -1.06 ps on 3 `load_data` port paths (fails; e05: +1.3 ps); release 1.0: +2.1 ps | e06 sign-off, flow a0002db |
+| slew | 0.32 ns | 1 pin over, 0.3222 ns at SS (fails; e05: none); release 1.0: 9 pins over | e06 sign-off, flow a0002db |
+| port registers from their mean | 55.6 ps | 33.9 ps at SS | e06 sign-off, flow a0002db |
+| clock skew and insertion (plan's aims) | 50 ps, 350 ps | 63.6 ps, 471.4 ps at SS; 36.3 ps, 310.5 ps at FF | e06, `make check-clock` on the final database (fails) |
+| SLVT share | at most 28% of cells | 6.1% | e06, `make check-vt` |
+| global route overflow | none | 18 (17 on M6) | n8, a0002db |
+| static IR drop | under 2% per rail | VDD 1.88%, VSS 1.57%; e05: VDD 2.0007%; release 1.0: 1.57% | e06 sign-off, flow a0002db |
+| detailed routing | no violations | none after the timing ECO's route; sign-off routing check passes | e06, flow a0002db |
+| DRC | clean | pass, on the 137 of 684 windows drawn | e06 sign-off, flow a0002db |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | e06 sign-off, flow a0002db |
+| sign-off function and logic checks | pass | pass: bench, coverage, mutants, equivalence, RTL match, gate-level simulation, structure, crossings | e06 sign-off, flow a0002db |
+| own checks on the final netlist | pass | scan shift of all nine chains (4,894 flops) and the SRAM enables, four-state reset: pass | e06, `make check-scan`, `make check-xprop` |
 
 ## What the project needs
 
