@@ -61,12 +61,16 @@ check fails: the new flops sit on a leaf of e06's tree and the tree's cells are 
 three clock nets' wires are not (the leaf that took the new flops, 100 of 134 shapes changed, and
 two leaves without a new sink), moved by the detailed router's own rounds (`signoff/pending`,
 `runs/n8-committed-flow.rst`). `signoff run signoff/cle_slice_abort.toml --record` judged a08 with commit 8de672f's pending
-file, which still held run a06's rows. Of its checks that had ended when this was written, slack
-fails (setup -7.1 ps at SS on 7 clock-gate enables that e06 passes by +18.6 ps; hold -10.6 ps at FF
-on the scan path `u_ingest.lane_pending[1]` to `u_ingest.slot_frame[0]`) and electrical fails (29
-pins over the slew limit at SS, 8 at TT, 5 at FF, the worst two on the ECO's own cells and nets);
-frozen, equivalence, structure, crossings, LVS, clocks, bench and coverage pass. The abort
-revision's pending rows now name a08's items. The abort revision's function checks (`make signoff-function-abort`, which CI
+file, which still held run a06's rows:
+
+- abort revision (a08): `SIGNOFF FAIL cle_slice_abort (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record`
+
+Slack fails (setup -7.1 ps at SS on 7 clock-gate enables that e06 passes by +18.6 ps; hold
+-10.6 ps at FF on the scan path `u_ingest.lane_pending[1]` to `u_ingest.slot_frame[0]`), and so
+does electrical (29 pins over the slew limit at SS, 8 at TT, 5 at FF, the worst two on the ECO's
+own cells and nets). Frozen, routing, DRC, LVS, IR drop, the function checks and the goals, the
+3-cycle abort goal among them, pass. The abort revision's pending rows now name a08's items, so the
+same database would read SIGNOFF OPEN; that run has not been made. The abort revision's function checks (`make signoff-function-abort`, which CI
 runs) pass at commit 4cfcfe7: bench, coverage (lines 99.2%, branches 96.9%) and mutants (30 of 30,
 20 of 20), with `abort_accept_cycles` 3 over 178 aborts; sign-off now holds that figure to the
 requirements' 3 cycles as a goal.
