@@ -1,8 +1,17 @@
 # START
 # The routed database before fill and the SDC as read before the tree. The SDC is read again once
 # the parasitics are in, so that the port budgets count from the mean clock arrival as extracted.
+# A second pass (ECO_PASS=2) starts from the first pass's result, 5_4_eco.odb, mends what its
+# route and extraction left, and writes 5_5_eco.odb; the router report that names its leftovers
+# is the first pass's.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+    error "eco.tcl: ECO_PASS is $pass, not 1 or 2"
+}
+set eco_input [expr {$pass == 1 ? "5_3_fillcell.odb" : "5_4_eco.odb"}]
+set eco_name [expr {$pass == 1 ? "5_4_eco" : "5_5_eco"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 3_place.sdc
+load_design $eco_input 3_place.sdc
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] groute_setup.tcl]
 source [file join [file dirname [info script]] repair_design.tcl]
@@ -22,7 +31,7 @@ foreach net [$block getNets] {
 # place of the routed database, it tries the edits on the global router's estimates.
 set stop_before_route [expr {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}]
 if {!$routed && !$stop_before_route} {
-    error "eco.tcl: 5_3_fillcell.odb has no wires"
+    error "eco.tcl: $eco_input has no wires"
 }
 
 # PARASITICS
@@ -97,7 +106,7 @@ proc report_figures {title} {
 
 set spef ""
 if {$routed} {
-    set spef [extract_spef $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before]
+    set spef [extract_spef $::env(RESULTS_DIR)/$eco_input ${eco_name}_before]
 }
 read_parasitics $spef
 set ::clock_tree_built 1
@@ -230,25 +239,30 @@ proc stronger_master {master} {
     }
     return ""
 }
-set upsized 0
-set left_drivers 0
-foreach {driver master} $slew_drivers {
-    set inst [$block findInst $driver]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-        continue
+proc upsize_drivers {drivers} {
+    global block
+    set upsized 0
+    set left 0
+    foreach {driver master} $drivers {
+        set inst [$block findInst $driver]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set stronger [stronger_master $master]
+        if {$stronger eq ""} {
+            incr left
+            continue
+        }
+        set new_master [[ord::get_db] findMaster $stronger]
+        if {$new_master eq "NULL"} {
+            error "eco.tcl: no master $stronger"
+        }
+        $inst swapMaster $new_master
+        incr upsized
     }
-    set stronger [stronger_master $master]
-    if {$stronger eq ""} {
-        incr left_drivers
-        continue
-    }
-    set new_master [[ord::get_db] findMaster $stronger]
-    if {$new_master eq "NULL"} {
-        error "eco.tcl: no master $stronger"
-    }
-    $inst swapMaster $new_master
-    incr upsized
+    return [list $upsized $left]
 }
+lassign [upsize_drivers $slew_drivers] upsized left_drivers
 puts "ECO: $upsized drivers of slew misses made stronger, $left_drivers left (not a buffer or inverter, or the strongest)"
 
 # SETUP BY SIZING
@@ -279,16 +293,22 @@ if {[sta::endpoint_violation_count max]} {
 # gets a chain of buffers between the port and its loads, any other one a chain in front of its
 # register input, as long as its worst miss asks for at one buffer_delay a buffer (a BUFx2 at the
 # fast corner with the early derate takes about 9 ps). A register whose setup slack is under
-# setup_keep at the slow corner is left as it is. The cap allows two buffers at each of the
-# 32 input ports under the margin on e04's routed database.
+# setup_keep at the slow corner is left as it is. A path from an input port has a margin of its own,
+# 5 ps above the others, which is what run e06 lost there from this step's figures to sign-off:
+# load_data[31] took one buffer for its -4.1 ps miss and read +4.4 ps on estimates after the edits,
+# -0.3 ps on the extraction after the route and -1.06 ps at sign-off, and load_data[49] and [30],
+# which took none, fell from over 4 ps to +0.6 ps after the route. A margin of 10 ps on every path
+# asked for 180 buffers on e06's routed database. The cap allows three buffers at each of the
+# 32 input ports.
 set hold_buffer $::env(HOLD_BUF_CELL)
 set hold_margin 4.0
+set port_hold_margin 9.0
 set setup_keep 40.0
 set buffer_delay 9.0
 set step_start [cell_state]
 # Path ends are read out before any other timing query, which frees them.
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     lappend misses [get_property $path endpoint] [get_property $path startpoint] [get_property $path slack]
 }
 set worst [dict create]
@@ -304,6 +324,9 @@ foreach {end start hold} $misses {
     }
     set start_name [get_full_name $start]
     set key [expr {[llength [get_ports -quiet $start_name]] ? [list port $start_name] : [list pin $name]}]
+    if {[lindex $key 0] eq "pin" && $hold >= $hold_margin} {
+        continue
+    }
     if {![dict exists $worst $key] || $hold < [dict get $worst $key]} {
         dict set worst $key $hold
     }
@@ -311,7 +334,8 @@ foreach {end start hold} $misses {
 set inserted 0
 dict for {key hold} $worst {
     lassign $key kind name
-    set count [expr {int(ceil(($hold_margin - $hold) / $buffer_delay))}]
+    set count [expr {int(ceil((($kind eq "port" ? $port_hold_margin : $hold_margin) - $hold) / $buffer_delay))}]
+    puts "ECO: hold [format %.1f $hold] ps at $kind $name, $count buffers"
     for {set buffer 0} {$buffer < $count} {incr buffer} {
         if {$kind eq "port"} {
             set loads {}
@@ -328,7 +352,7 @@ dict for {key hold} $worst {
     }
 }
 puts "ECO: hold misses at [dict size $worst] input ports and register inputs, $inserted buffers"
-check_cap "hold buffers" $step_start 64
+check_cap "hold buffers" $step_start 96
 
 set added [added_since $cells_before]
 if {[llength $added] > 200} {
@@ -352,6 +376,14 @@ puts [format "ECO: SLVT on %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * 
 if {100.0 * $slvt / $cells > 28.0} {
     error "eco.tcl: SLVT share over 28%"
 }
+
+# SLEW AFTER THE EDITS
+# A buffer that the repair itself added can still drive a pin over the limit: in run e06 one pin
+# read over it after the edits and again at sign-off (wire32856/A at 0.3222 ns, behind the new
+# repeater wire32857, a BUFx4f). Drivers of misses on the parasitics that the repair kept are
+# made two sizes stronger, as above.
+lassign [upsize_drivers [slew_miss_drivers]] upsized left_drivers
+puts "ECO: after the edits, $upsized drivers of slew misses made stronger, $left_drivers left"
 
 report_figures "After the edits, on the parasitics that the repair kept"
 
@@ -447,7 +479,7 @@ puts "ECO: [llength $added] cells added, $removed removed, $resized resized, $sw
 # draws them again beside the ECO's nets rather than repairing them in place.
 set leftovers 0
 set base_violations 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_report $::env(REPORTS_DIR)/[expr {$pass == 1 ? "5_route_drc.rpt" : "5_4_eco_drc.rpt"}]
 if {[file exists $drc_report]} {
     set file [open $drc_report]
     foreach line [split [read $file] \n] {
@@ -489,29 +521,20 @@ foreach name [dict keys $touched] {
 }
 puts "ECO: [dict size $touched] nets to route, $cleared of them lose their wires"
 
+# A second pass that finds nothing to mend keeps the first pass's database as it is
+if {$pass == 2 && ![dict size $touched]} {
+    file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/$eco_name.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_name.sdc
+    puts "ECO: nothing to mend, $eco_name.odb is a copy of $eco_input"
+    exit
+}
+
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router takes a net without wires from its guides
-set unrouted 0
-set unguided 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    incr unrouted
-    if {![llength [$net getGuides]]} {
-        puts "ECO: net [$net getName] has neither wires nor guides"
-        incr unguided
-    }
-}
-puts "ECO: $unrouted nets without wires go to the detailed router"
-if {$unguided} {
-    error "eco.tcl: $unguided nets have neither wires nor guides"
-}
+# GUIDES
+source [file join [file dirname [info script]] route_eco.tcl]
+require_guides eco.tcl
 
 if {$stop_before_route} {
     if {!$routed} {
@@ -523,20 +546,19 @@ if {$stop_before_route} {
 }
 
 # DETAILED ROUTE
-source [file join [file dirname [info script]] route_eco.tcl]
-route_with_access_retries eco.tcl $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route
+route_with_access_retries eco.tcl $::env(REPORTS_DIR)/${eco_name}_drc.rpt $::env(REPORTS_DIR)/${eco_name}_route
 set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/$eco_name.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_name.sdc
 
-read_parasitics [extract_spef $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after]
+read_parasitics [extract_spef $::env(RESULTS_DIR)/$eco_name.odb ${eco_name}_after]
 report_figures "After the ECO (extracted)"
 
 # A result with more router violations than the base's stays out of the finish

@@ -11,16 +11,17 @@
 # With keep_clock set (the abort ECO, under which the clock tree is frozen), a clock net keeps its
 # wires: a net of signal type CLOCK, or one on a clock pin of the cell, is never cleared, and a
 # failing pin on such a net stops the stage with an error instead of a retry.
+# extra_args go to every detailed_route call.
 proc is_clock_net {net iterm} {
     return [expr {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
 }
 
-proc route_with_access_retries {caller drc_report log_stem {keep_clock 0}} {
+proc route_with_access_retries {caller drc_report log_stem {keep_clock 0} {extra_args {}}} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set route_log ${log_stem}_$attempt.log
         if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-                -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]} message]} {
+                -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$extra_args]} message]} {
             return $attempt
         }
         set output [open $route_log]
@@ -57,5 +58,25 @@ proc route_with_access_retries {caller drc_report log_stem {keep_clock 0}} {
         }
         puts "ECO: DRT-1231 on $name, $cleared of its nets lose their wires ($kept clock nets keep theirs),\
             route attempt [expr {$attempt + 1}]"
+    }
+}
+
+# The detailed router takes a net without wires from its guides
+proc require_guides {caller} {
+    set unrouted 0
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        incr unrouted
+        if {![llength [$net getGuides]]} {
+            puts "ECO: net [$net getName] has neither wires nor guides"
+            incr unguided
+        }
+    }
+    puts "ECO: $unrouted nets without wires go to the detailed router"
+    if {$unguided} {
+        error "$caller: $unguided nets have neither wires nor guides"
     }
 }

@@ -94,19 +94,21 @@ route: grt
 	$(ORFS) route NUM_CORES=$(BASE_ROUTE_CORES)
 
 # The timing ECO reads the routed database before fill (5_3_fillcell.odb) with the router's marker
-# report, and writes 5_4_eco.odb, which replaces 5_route.odb for the finish. It is up to date while
-# that copy stands and its inputs are older. A run that fails after writing, for one with more
-# router violations than the base, leaves 5_4_eco.odb behind without the copy.
+# report, and writes 5_4_eco.odb. Its second pass reads that, mends what the first pass's route
+# left, and writes 5_5_eco.odb, which replaces 5_route.odb for the finish. It is up to date while
+# that copy stands and its inputs are older. A pass that fails after writing, for one with more
+# router violations than its start, leaves its database behind without the copy.
 ECO_SCRIPTS := flow/eco.tcl flow/route_eco.tcl flow/groute_setup.tcl flow/repair_design.tcl flow/wire_rc.tcl flow/cle_slice.sdc
 eco: route
-	@if [ -f $(FLOW_RESULTS)/5_4_eco.odb ] && cmp -s $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb \
-	    && [ -z "$$(find $(ECO_SCRIPTS) $(FLOW_RESULTS)/5_3_fillcell.odb -newer $(FLOW_RESULTS)/5_4_eco.odb)" ]; then \
-		echo "5_4_eco.odb is up to date"; \
+	@if [ -f $(FLOW_RESULTS)/5_5_eco.odb ] && cmp -s $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb \
+	    && [ -z "$$(find $(ECO_SCRIPTS) $(FLOW_RESULTS)/5_3_fillcell.odb -newer $(FLOW_RESULTS)/5_5_eco.odb)" ]; then \
+		echo "5_5_eco.odb is up to date"; \
 	else \
-		rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc; \
-		$(ORFS) run NUM_CORES=$(BASE_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+		rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.sdc; \
+		$(ORFS) run NUM_CORES=$(BASE_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PASS=1 && \
+		$(ORFS) run NUM_CORES=$(BASE_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PASS=2 && \
+		cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
 
 # The finish reads the ECO's database (run e02). RUN_ECO=0 takes the router's own database instead,
