@@ -93,15 +93,66 @@ if {$route && ![file exists $spef]} {
     error "abort_eco.tcl: no SPEF beside [file tail $start]"
 }
 suppress_message STA 1650
+set flow_dir [file dirname [file normalize [info script]]]
 
+# A start net whose pins changed keeps its name, so the SPEF would give it the base's wires. Those
+# nets are left out of the SPEF that is read, and take placement estimates like the new nets.
 proc read_parasitics {} {
     global spef
     estimate_parasitics -placement
-    if {[file exists $spef]} {
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
+    if {![file exists $spef]} {
+        return
+    }
+    set source $spef
+    set skipped [changed_start_nets]
+    if {[llength $skipped]} {
+        set list $::env(RESULTS_DIR)/abort_spef_skipped.txt
+        set file [open $list w]
+        foreach net $skipped {
+            puts $file [$net getName]
+        }
+        close $file
+        set source $::env(RESULTS_DIR)/abort_start.spef
+        exec python3 [file join $::flow_dir spef_without.py] $spef $list $source
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $source
+    }
+    puts "ECO: SPEF read without [llength $skipped] changed start nets, which take placement estimates"
+}
+
+# The pins of each net, and the start nets whose pins have changed since
+proc net_pins {} {
+    global block
+    set result [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list PIN [$bterm getName]]
+        }
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+
+proc changed_start_nets {} {
+    global block pins_before
+    if {![info exists pins_before]} {
+        return {}
+    }
+    set result {}
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
+            lappend result [$block findNet $name]
         }
     }
+    return $result
 }
 
 read_parasitics
@@ -587,6 +638,7 @@ proc cell_state {} {
     return $result
 }
 set cells_before [cell_state]
+set pins_before [net_pins]
 
 global_route -start_incremental -allow_congestion
 
@@ -1210,28 +1262,201 @@ if {$failures} {
 }
 puts "ECO: [llength $expected] registers pair with the abort netlist"
 
+# CLOCK NETWORK
+# From the clock ports through buffers, inverters and the clock inputs of clock gates
+proc clock_network_nets {} {
+    global block
+    set frontier {}
+    foreach port {clk reg_clk} {
+        lappend frontier [[$block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB|INV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $seen]
+}
+set clock_nets [dict create]
+foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] $net
+}
+puts "ECO: [dict size $clock_nets] clock nets"
+
+# SETUP OF TAPPED START NETS
+# A new load on a start net slows the start paths through its driver. In run a08 the continuation
+# registers' frame terms took gen_bank[1].u_bank.link_frame, whose path to a clock gate enable of
+# the scatter then missed setup by 7.1 ps, where the base passes it by 18.6 ps. Where the driver of
+# such a net has under 25 ps of setup slack and the new loads have at least 50 ps, the new loads
+# go behind a buffer beside the driver. The lane masks, on the window's refill path, have less and
+# stay on their flop.
+read_parasitics
+set tap_count 0
+foreach net [changed_start_nets] {
+    if {[dict exists $clock_nets [$net getName]]} {
+        continue
+    }
+    set old_pins [dict get $pins_before [$net getName]]
+    set drive [driver $net]
+    if {$drive eq "NULL"} {
+        continue
+    }
+    set new_loads {}
+    set new_iterms {}
+    set old_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[lsearch -exact $old_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] >= 0} {
+            incr old_loads
+        } else {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {![llength $pin]} {
+                error "abort_eco.tcl: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            lappend new_loads $pin
+            lappend new_iterms $iterm
+        }
+    }
+    if {![llength $new_loads] || !$old_loads} {
+        continue
+    }
+    set drive_pin [get_pins -quiet [[$drive getInst] getName]/[[$drive getMTerm] getName]]
+    if {![llength $drive_pin]} {
+        error "abort_eco.tcl: no timing pin for the driver of [$net getName]"
+    }
+    set drive_slack [get_property $drive_pin slack_max]
+    if {$drive_slack eq "INF" || $drive_slack >= 25.0} {
+        continue
+    }
+    set load_slack INF
+    foreach pin $new_loads {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($load_slack eq "INF" || $slack < $load_slack)} {
+            set load_slack $slack
+        }
+    }
+    if {$load_slack ne "INF" && $load_slack < 50.0} {
+        puts "ECO: [$net getName] driver setup [format %.1f $drive_slack] ps, new loads [format %.1f $load_slack] ps: left on the net"
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $new_loads -buffer_name abort_tap_$tap_count -net_name abort_tap_net_$tap_count
+    set buffer [[driver [[lindex $new_iterms 0] getNet]] getInst]
+    $buffer setLocation {*}[location $drive]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    puts "ECO: [$net getName] driver setup [format %.1f $drive_slack] ps: [llength $new_loads] new loads behind [$buffer getName]"
+    incr tap_count
+}
+puts "ECO: $tap_count tap buffers"
+
+# SLEW OF THE ECO'S NETS
+# In run a08, 29 pins missed the slew limit at SS, the worst on the ECO's own nets: an OA221
+# placed 102 um from its driver, and a trunk buffer whose net reached six loads over 148 um.
+# repair_design mends the new nets and the start nets whose pins changed. Every other net and the
+# clock nets are dont_touch meanwhile, so that it does not buffer them. A dont_touch cell would stop
+# it (RSZ-3006 where such a cell is a load), so a start cell that it resizes takes its old master
+# back afterwards.
+read_parasitics
+set changed_names [dict create]
+foreach net [changed_start_nets] {
+    dict set changed_names [$net getName] 1
+}
+set frozen {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    if {[dict exists $clock_nets [$net getName]]
+            || ([dict exists $pins_before [$net getName]] && ![dict exists $changed_names [$net getName]])} {
+        $net setDoNotTouch 1
+        lappend frozen $net
+    }
+}
+set repair_start [cell_state]
+repair_design
+foreach net $frozen {
+    $net setDoNotTouch 0
+}
+set repair_added 0
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $repair_start $name]} {
+        lappend added $inst
+        incr repair_added
+    } elseif {[dict exists $cells_before $name]} {
+        set master [lindex [dict get $repair_start $name] 0]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            incr restored
+        }
+    }
+}
+puts "ECO: slew repair of [dict size $changed_names] changed start nets and the new nets added $repair_added cells,\
+    $restored resized start cells took their masters back"
+if {$repair_added > 35} {
+    error "abort_eco.tcl: the slew repair added $repair_added cells, over its cap of 35"
+}
+
 # HOLD ON THE ABORT PATHS
 # The abort_clear flops launch from the ingest leaf, and registers on later leaves of the tree
 # capture their paths; the abort input has no minimum input delay. A buffer goes in front of the
 # abort input that misses the hold margin by most, upstream first, as long as its setup slack
-# allows, and the timing is updated after each. New nets take placement estimates and the others
-# the base's extracted parasitics.
+# allows, and the timing is updated after each. New nets and the start nets whose pins changed
+# take placement estimates, the others the base's extracted parasitics.
+#
+# The inputs on a start net whose pins changed are candidates too, scan inputs among them. In run
+# a08 the lane pending flop lane_pending[1] kept only its scan load, slot_frame[0]/SI, once the
+# masks took its other loads, and that path missed hold by 10.6 ps at FF, since the ECO timed the
+# net on the base's wires, which still carried the moved loads.
 read_parasitics
 set hold_margin 10.0
 set setup_keep 60.0
 set hold_limit 40
 set hold_count 0
+set hold_nets {}
+foreach {name depth} $abort_tree {
+    lappend hold_nets $name $depth 0
+}
+foreach net [changed_start_nets] {
+    if {![dict exists $abort_tree [$net getName]] && ![dict exists $clock_nets [$net getName]]} {
+        lappend hold_nets [$net getName] 0 1
+    }
+}
+puts "ECO: hold looked at on [expr {[llength $hold_nets] / 3}] nets"
 while {$hold_count < $hold_limit} {
     set worst {}
-    foreach {name depth} $abort_tree {
+    foreach {name depth any_pin} $hold_nets {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
             set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {![llength $pin] || [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_L"} {
+            if {![llength $pin] || (!$any_pin && [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_L")} {
                 continue
             }
             set hold [get_property $pin slack_min]
@@ -1261,6 +1486,9 @@ while {$hold_count < $hold_limit} {
     incr hold_count
 }
 puts "ECO: $hold_count hold buffers"
+if {[llength $added] > 250} {
+    error "abort_eco.tcl: [llength $added] cells added, over the 250 that the ECO may add or move"
+}
 
 # LEGAL PLACEMENT
 # Every start cell is locked, so only new cells move. Fill is taken out first and placed again
@@ -1305,15 +1533,21 @@ if {!$route} {
 
 # ROUTING
 # Every net on a new cell, and every net that lost a pin, loses its wires and is routed again.
+# Clock nets keep theirs, because the tree is frozen; the leaf that takes the abort_clear flops
+# gets its new sinks through a tap (below).
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $clock_nets [$net getName]]} {
             dict set touched [$net getName] $net
         }
     }
 }
 foreach net [dict values $touched] {
+    if {[dict exists $clock_nets [$net getName]]} {
+        dict unset touched [$net getName]
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -1327,8 +1561,7 @@ puts "ECO: [dict size $touched] nets rerouted"
 # found an access point once that cell's nets had lost their wires, at the cost of a second route.
 # Every net of a start cell within three rows (0.81 um) of a new or newly used spare cell therefore
 # loses its wires before the first route. Cells that merely abut a new cell are not enough, since
-# cont_depth[5] lies three rows from the nearest one. Clock nets keep their wires, because the
-# tree is frozen.
+# cont_depth[5] lies three rows from the nearest one. Clock nets keep their wires.
 set access_reach [expr {round(0.81 * $dbu)}]
 set column_width [expr {5 * $dbu}]
 set new_cells [concat $added $spares_taken]
@@ -1370,7 +1603,8 @@ foreach inst [$block getInsts] {
     incr access_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]] || [$net getSigType] eq "CLOCK"
+                || [$net getWire] eq "NULL"} {
             continue
         }
         odb::dbWire_destroy [$net getWire]
@@ -1378,19 +1612,72 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $access_cells start cells within [format %.2f [expr {$access_reach / double($dbu)}]] um of a new cell, $access_nets more nets lose their wires"
+
+# CLOCK TAP
+# The detailed router draws no wire to a new pin of a net that keeps its wires. So the new sinks
+# of the leaf move to a tap net, whose other end is a block pin laid exactly over one wire segment
+# of the leaf near them, on M2 to M4 (flow/abort_hold.py chooses it from the leaf's DEF text). The
+# router joins the sinks to that pin while the leaf's own wires are held, and the tap's wires are
+# then given back to the leaf, which so keeps every shape it had.
+set results $::env(RESULTS_DIR)
+set lef $::env(TECH_LEF)
+set hold_script [file join $flow_dir abort_hold.py]
+
+# HELD NETS
+# Every clock net keeps its wires. The global router's incremental end clears the wires of a net
+# whose pins changed, the tapped leaf's among them, so the held wires are taken from the DEF
+# written before the tap.
+set held [open $results/abort_held.txt w]
+dict for {name net} $clock_nets {
+    if {[$net getWire] eq "NULL"} {
+        error "abort_eco.tcl: clock net $name has no wires"
+    }
+    puts $held $name
+}
+close $held
+puts "ECO: [dict size $clock_nets] clock nets held through the route"
+write_def $results/abort_pretap.def
+set taps [open $results/abort_taps.txt w]
+set tap_sinks {}
+foreach iterm [$leaf getITerms] {
+    if {[lsearch -exact $anchored [$iterm getInst]] >= 0} {
+        lappend tap_sinks $iterm
+    }
+}
+if {[llength $tap_sinks] != 2} {
+    error "abort_eco.tcl: [llength $tap_sinks] new sinks on [$leaf getName], not the two abort_clear flops"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $tap_sinks {
+    lassign [location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+lassign [exec python3 $hold_script tap $results/abort_pretap.def $lef [$leaf getName] \
+    [expr {$sum_x / 2}] [expr {$sum_y / 2}]] tap_layer x0 y0 x1 y1
+set tap_net [odb::dbNet_create $block abort_clock_tap_net]
+$tap_net setSigType CLOCK
+set tap_pin [odb::dbBTerm_create $tap_net abort_clock_tap]
+$tap_pin setIoType INPUT
+$tap_pin setSigType CLOCK
+set tap_bpin [odb::dbBPin_create $tap_pin]
+odb::dbBox_create $tap_bpin [[$db getTech] findLayer $tap_layer] $x0 $y0 $x1 $y1
+$tap_bpin setPlacementStatus FIRM
+foreach iterm $tap_sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+puts $taps "[$leaf getName] [$tap_net getName] [$tap_pin getName] $tap_layer $x0 $y0 $x1 $y1"
+close $taps
+puts "ECO: [llength $tap_sinks] new sinks of [$leaf getName] on a tap at $tap_layer ($x0 $y0) ($x1 $y1)"
+
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_abort.rpt
 
-source_step_tcl PRE DETAIL_ROUTE
-
-source [file join [file dirname [info script]] route_eco.tcl]
-route_with_access_retries abort_eco.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route 1
-check_antennas -report_file $::env(REPORTS_DIR)/abort_antennas.log
-
-# FILL
-filler_placement -prefix ABORT_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/abort_eco.v
+# ROUTE INPUTS
+# The detailed route runs in a session of its own (flow/abort_route.tcl) on the DEF and guides
+# written here. The ECO's SDC is written now, as the timing of the rest is done.
+write_guides $results/abort_unrouted.guide
+write_def $results/abort_unrouted.def
+write_sdc -no_timestamp $results/6_1_fill.sdc
+puts "ECO: abort_unrouted.def written for the route"

@@ -68,8 +68,10 @@ $(ECO_DIR)/design.json: eco-source
 eco-design: $(ECO_DIR)/design.json
 
 # FRAME ABORT ECO
-# flow/abort_eco.tcl edits the base variant's final database and writes 6_1_fill.odb of the abort
-# variant, which the stock finish takes to 6_final.odb and GDS.
+# flow/abort_eco.tcl edits the base variant's final database and writes it as DEF with its global
+# routes; flow/abort_route.tcl routes it with every clock net held, flow/abort_hold.py puts the
+# clock nets' own wires back, and flow/abort_fill.tcl writes 6_1_fill.odb of the abort variant,
+# which the stock finish takes to 6_final.odb and GDS.
 ABORT_VARIANT ?= abort
 ABORT_BASE ?= base
 ABORT_RESULTS = $(FLOW_WORK)/results/asap7/cle_slice/$(ABORT_VARIANT)
@@ -79,13 +81,21 @@ ABORT_FINISH_STAMP = $(ABORT_RESULTS)/6_final.sha256
 
 abort: eco-synth eco-design
 	@test -f $(BASE_FINAL).odb || { echo "no base database at $(BASE_FINAL).odb"; exit 1; }
-	@sums=$$(sha256sum flow/abort_eco.tcl flow/route_eco.tcl flow/groute_setup.tcl flow/config.mk $(BASE_FINAL).odb $(BASE_FINAL).sdc $(BASE_FINAL).spef $(ABORT_SYNTH_STAMP)); \
+	@sums=$$(sha256sum flow/abort_eco.tcl flow/abort_route.tcl flow/abort_fill.tcl flow/abort_hold.py flow/spef_without.py \
+	    flow/route_eco.tcl flow/groute_setup.tcl flow/config.mk $(BASE_FINAL).odb $(BASE_FINAL).sdc $(BASE_FINAL).spef $(ABORT_SYNTH_STAMP)); \
 	if [ -f $(ABORT_RESULTS)/6_1_fill.odb ] && [ "$$sums" = "$$(cat $(ABORT_STAMP) 2>/dev/null)" ]; then \
 	    echo "$(ABORT_VARIANT)/6_1_fill.odb is up to date"; \
 	else \
 	    rm -f $(ABORT_RESULTS)/6_* $(ABORT_STAMP) $(ABORT_FINISH_STAMP); \
+	    rm -f $(ABORT_RESULTS)/abort_*.def $(ABORT_RESULTS)/abort_unrouted.guide; \
 	    $(ORFS) run FLOW_VARIANT=$(ABORT_VARIANT) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/abort_eco.tcl \
 	        RUN_LOG_NAME_STEM=6_0_abort_eco ABORT_START=$(BASE_FINAL).odb ABORT_SYNTH=$(SYNTH_RESULTS_ABORT)/1_2_yosys.v \
+	    && $(ORFS) run FLOW_VARIANT=$(ABORT_VARIANT) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/abort_route.tcl \
+	        RUN_LOG_NAME_STEM=6_0_abort_route \
+	    && python3 flow/abort_hold.py splice $(ABORT_RESULTS)/abort_pretap.def $(ABORT_RESULTS)/abort_routed.def \
+	        $(ABORT_RESULTS)/abort_held.txt $(ABORT_RESULTS)/abort_taps.txt $(ABORT_RESULTS)/abort_spliced.def \
+	    && $(ORFS) run FLOW_VARIANT=$(ABORT_VARIANT) NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/abort_fill.tcl \
+	        RUN_LOG_NAME_STEM=6_0_abort_fill \
 	        && test -f $(ABORT_RESULTS)/6_1_fill.odb && echo "$$sums" > $(ABORT_STAMP); \
 	fi
 	@sums=$$(sha256sum $(ABORT_RESULTS)/6_1_fill.odb $(ABORT_RESULTS)/6_1_fill.sdc $(FINISH_SCRIPTS)); \
