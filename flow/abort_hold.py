@@ -248,7 +248,7 @@ def read_taps(path):
         words = line.split()
         if not words:
             continue
-        if len(words) != 7:
+        if len(words) != 8:
             raise SystemExit(f"abort_hold.py: unread line in {path}: {line.strip()}")
         taps.append((words[0], words[1], words[2], words[3], *(int(value) for value in words[4:])))
     return taps

@@ -18,6 +18,7 @@ foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ?
 set results $::env(RESULTS_DIR)
 read_def $results/abort_unrouted.def
 read_guides $results/abort_unrouted.guide
+# the routing layers, which the detailed router takes from the global router's settings
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
@@ -83,8 +84,7 @@ puts "ECO: [llength $held] held nets made special, $rect_count wire rectangles a
 # ROUTE
 source [file join [file dirname [info script]] route_eco.tcl]
 require_guides abort_route.tcl
-route_with_access_retries abort_route.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route 1 \
-    [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+route_with_access_retries abort_route.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route 1
 puts "ECO: [drt::detailed_route_num_drvs] router violations left"
 
 # The held nets go back to regular nets without wires; their DEF text is put back afterwards

@@ -11,17 +11,16 @@
 # With keep_clock set (the abort ECO, under which the clock tree is frozen), a clock net keeps its
 # wires: a net of signal type CLOCK, or one on a clock pin of the cell, is never cleared, and a
 # failing pin on such a net stops the stage with an error instead of a retry.
-# extra_args go to every detailed_route call.
 proc is_clock_net {net iterm} {
     return [expr {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
 }
 
-proc route_with_access_retries {caller drc_report log_stem {keep_clock 0} {extra_args {}}} {
+proc route_with_access_retries {caller drc_report log_stem {keep_clock 0}} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set route_log ${log_stem}_$attempt.log
         if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-                -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$extra_args]} message]} {
+                -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]} message]} {
             return $attempt
         }
         set output [open $route_log]
