@@ -28,6 +28,8 @@ puts [exec python3 [file join [file dirname [info script]] abort_hold.py] shapes
     $::env(TECH_LEF) $results/abort_held.txt $results/abort_taps.txt $shapes]
 
 # HOLD
+# A held net's guides go too, since the router finds them joined to no pin of a special net
+# (DRT-0218).
 set held {}
 set rect_count 0
 set via_count 0
@@ -46,6 +48,7 @@ foreach line [split [read $file] \n] {
                 odb::dbWire_destroy [$net getWire]
             }
             $net setSpecial
+            $net clearGuides
             set swire [odb::dbSWire_create $net ROUTED]
             lappend held $net
         }
