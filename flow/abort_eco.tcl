@@ -1614,11 +1614,12 @@ foreach inst [$block getInsts] {
 puts "ECO: $access_cells start cells within [format %.2f [expr {$access_reach / double($dbu)}]] um of a new cell, $access_nets more nets lose their wires"
 
 # CLOCK TAP
-# The detailed router draws no wire to a new pin of a net that keeps its wires. So the new sinks
-# of the leaf move to a tap net, whose other end is a block pin laid exactly over one wire segment
-# of the leaf near them, on M2 to M4 (flow/abort_hold.py chooses it from the leaf's DEF text). The
-# router joins the sinks to that pin while the leaf's own wires are held, and the tap's wires are
-# then given back to the leaf, which so keeps every shape it had.
+# The detailed router routes a net that keeps its wires again only where violations lie, so a new
+# pin of it would stay open. The new sinks of the leaf therefore move to a tap net, whose other end
+# is a block pin laid exactly over one wire segment of the leaf near them, on M2 to M4
+# (flow/abort_hold.py chooses it from the leaf's DEF text). The router joins the sinks to that pin
+# while the leaf's own wires are held, and the tap's wires are then given to the leaf, which so
+# keeps every shape it had.
 set results $::env(RESULTS_DIR)
 set lef $::env(TECH_LEF)
 set hold_script [file join $flow_dir abort_hold.py]
