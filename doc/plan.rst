@@ -1036,8 +1036,9 @@ The detailed router runs rounds 0 to 4 and stops there; what it leaves is report
 the routing and LVS checks. Most of its work is done in round 3, so a run is judged at the end of
 its rounds, not after the first. A timing ECO on the routed database (``flow/eco.tcl``) then
 mends slew, setup and hold from extracted timing, with a cap on the cells that each step adds,
-and reroutes only the nets that it touches, in up to ten router rounds. ``make finish`` runs it
-(run e03); ``RUN_ECO=0`` leaves it out.
+and reroutes only the nets that it touches, in up to ten router rounds. A second pass of the same
+script starts from the first pass's result and mends what its route left. ``make finish`` runs
+both (run e07); ``RUN_ECO=0`` leaves them out.
 
 Run r09's hold misses at FF are scan inputs where a chain passes from a register on a gated branch
 of the tree to one on the free-running branch. On the worst path the capture register's clock

@@ -8,14 +8,18 @@ estimated parasitics). Hold is at the fast corner, before the clock tree unless 
 tree on, clocks are propagated. Overflow is the global
 router's and DRC the detailed router's, where they ran. Cell area is the standard-cell area with taps.
 The layout pictures ``placed.png`` (``make picture``) and ``routed.png`` (``make routed-picture``)
-are of r10 and e06 (the routed one shows the wires of M2 to M7, drawn by ``flow/wire_picture.py``). Run r04 is recorded in
+are of r10 and e07 (the routed one shows the wires of M2 to M7, drawn by ``flow/wire_picture.py``). Run r04 is recorded in
 ``r04-first-route.rst``, runs r05 and r06 in ``r06-route.rst``, runs r07 and r08 and their side runs
 (r07b, r07d, r07p) in ``r07-scatter-array.rst``, run r09 and its side runs (r09w, r09m, r09n) in
 ``r09-first-routed.rst``, runs r10a, r10t and r10 in ``r10-clock-tree.rst``, runs r10r, e01 and a01 in ``a01-abort-eco.rst`` (e01's figures are after its edits, on estimates for the changed nets, and a01 is the abort revision's ECO), runs a02 and a03 in ``a02-abort-route.rst`` (a02, on r10r, was the abort revision until a06). Runs e02 and e03, the timing ECO taken through its router, and the stopped abort runs a04 (on e02) and a05 (on e03) are in ``e02-timing-eco.rst``; their WNS, TNS and hold are the ECO script's own figures on its extraction after the route, and e03 is the base's final database from then on. Run a06, the abort ECO on e03 and the abort revision from then on, is in ``a06-abort-route.rst``; ``abort_routed.png``, made by ``make abort-picture``, is its final database. Run rel is release 1.0, ``make signoff`` from a clean checkout of commit 7085727, in ``release-1.0.rst``; its base and abort databases equal e03's and a06's. Runs r11a, r11b and r11c, the first part of the detailed router's round 0 on release 1.0's
 global-routed database (two and four threads, and a coarser routing-cell grid), are in ``r11-router-memory.rst``. Runs n1 to n7, the new base with the readout's output stage and the changed flow, e04 and e05, the timing ECO on n5, and a07, the abort ECO on e05, are in ``n1-new-base.rst``; their cell area is the design area that the flow reports less the SRAMs, and e04's and e05's figures are the ECO script's own on its extraction after the route. e05 is the base's final database from then on. Runs n8 (the committed flow from an empty build),
 e06 (its timing ECO) and a08 (the abort ECO on e06) are in ``n8-committed-flow.rst``; e06's figures
 are the ECO script's own on its extraction after the route, its cell area sign-off's, and e06 is
-the base's final database from then on. The RTL column names the RTL commit. The flow of r07
+the base's final database from then on. Runs e07 (the timing ECO in two passes on n8's routed
+database), a09 (the abort ECO with the clock nets held, on e06, stopped) and a10 (the same on e07)
+are in ``e07-a10-held-clock.rst``; e07's figures are the ECO script's own on its extraction after
+its second route, its cell area sign-off's, and e07 is the base's final database from then on.
+The RTL column names the RTL commit. The flow of r07
 is commit c9e03b5. Global-route figures are the
 stage's own, with both corners in one session. For r06 a session of its own read +9.3 ps.
 
@@ -94,7 +98,12 @@ n8      832          a842ee0       global route          -221.3      -25.89     
 n8      832          a842ee0       global route, repair  +0.6        0.0         +10.0        18          n/a        not kept
 n8      832          a842ee0       5 of 5 route rounds   n/a         n/a         n/a          18          10         not kept
 e06     832          a842ee0       timing ECO, routed    +18.6       0.0         -0.3         n/a         0          8,523 um2
+e07     832          a842ee0       timing ECO, 2 passes  +30.7       0.0         +1.3         n/a         0          8,525 um2
+a10     832          a842ee0       abort ECO, routed     n/a         n/a         n/a          n/a         1 (2)      8,549 um2
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
 
 (1) The router's last report. Sign-off's routing check on a02 found 5 violations, all of them the
 base's leftovers, and on a06 none.
+
+(2) A short between the tap net and the leaf that it joins, one net once the tap's wires are
+given to the leaf; sign-off's routing check and DRC pass on a10.

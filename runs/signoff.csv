@@ -34,16 +34,16 @@ cle_slice_abort,bench_hashed_voxels_per_cycle,4
 cle_slice_abort,bench_isolated_first_beat_cycles,7
 cle_slice_abort,bench_traffic_end_ns,4234
 cle_slice_abort,bench_traffic_start_ns,2971
-cle_slice_abort,cell_area_um2,8544.71
+cle_slice_abort,cell_area_um2,8549.32
 cle_slice_abort,core_area_um2,63103.2
 cle_slice_abort,die_area_um2,66066.6
 cle_slice_abort,excepted_endpoints,364
 cle_slice_abort,exceptions,7
-cle_slice_abort,hold_slack_ns,-0.010594
+cle_slice_abort,hold_slack_ns,-0.004994
 cle_slice_abort,max_delays_ns,1.111
 cle_slice_abort,period_ns,1.111
-cle_slice_abort,power_mw,68.5728
-cle_slice_abort,setup_slack_ns,-0.007081
+cle_slice_abort,power_mw,68.5785
+cle_slice_abort,setup_slack_ns,-0.005176
 cle_slice_abort,synth_cells,50832
 cle_slice_abort,timed_endpoints,25482
-cle_slice_abort,wire_length_um,1.21352e+06
+cle_slice_abort,wire_length_um,1.21383e+06
