@@ -189,4 +189,13 @@ record check wrote the figures to ``runs/signoff.csv``.
   (``place27810/A`` and ``place27808/A``, 0.3269 ns) kept its wires. a08's 29 pins on the ECO's
   own nets are gone.
 
-The pending file's abort rows were then restated from these items.
+The pending file's abort rows were then restated from these items, and a second run with
+``--record`` (8 jobs, 61 min, beside a CI run of a clean clone) read the same figures:
+
+::
+
+    SIGNOFF OPEN cle_slice_abort (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The abort revision is not signed off. The ECO's estimates put the paths that it joins 50 ps and
+more inside the limit, and sign-off reads one of them 5.2 ps past it, so a repair pass after the
+abort route, on extracted timing and with the clock nets held as here, is the next step.
