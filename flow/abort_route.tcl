@@ -84,11 +84,61 @@ foreach line [split [read $file] \n] {
 close $file
 puts "ECO: [llength $held] held nets made special, $rect_count wire rectangles and $via_count vias"
 
+# SPACING OF HELD NETS WITH A RULE
+# A special net's wires carry no non-default rule, so the router may lay a wire on the track next
+# to a trunk wire, which clock_trunk keeps free by double spacing. In run a10 it did so beside
+# every trunk net: those nets gained 1.5 to 3.7 fF of coupling, clk reached the registers up to
+# 15 ps later at FF, and input and scan paths lost hold. Each held wire on a layer where its rule
+# spaces wider than the layer therefore gets an obstruction on every track that the rule keeps
+# free beside it, as wide as the layer's wires and as long as the wire, for the route only.
+set keepouts {}
+foreach net $held {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+                continue
+            }
+            set spacing [$layer_rule getSpacing]
+            set pitch [$layer getPitch]
+            set half [expr {[$layer getWidth] / 2}]
+            set horizontal [expr {[$box getDir] == $::odb::dbSBox_HORIZONTAL}]
+            set width [expr {$horizontal ? [$box yMax] - [$box yMin] : [$box xMax] - [$box xMin]}]
+            set center [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+            for {set track 1} {$track * $pitch - ($width + [$layer getWidth]) / 2 < $spacing} {incr track} {
+                foreach side {-1 1} {
+                    set offset [expr {$center + $side * $track * $pitch}]
+                    if {$horizontal} {
+                        lappend keepouts [odb::dbObstruction_create $block $layer [$box xMin] [expr {$offset - $half}] \
+                            [$box xMax] [expr {$offset + $half}]]
+                    } else {
+                        lappend keepouts [odb::dbObstruction_create $block $layer [expr {$offset - $half}] [$box yMin] \
+                            [expr {$offset + $half}] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO: [llength $keepouts] track obstructions beside held wires with a wider spacing rule"
+
 # ROUTE
 source [file join [file dirname [info script]] route_eco.tcl]
 require_guides abort_route.tcl
 route_with_access_retries abort_route.tcl $::env(REPORTS_DIR)/abort_route_drc.rpt $::env(REPORTS_DIR)/abort_route 1
 puts "ECO: [drt::detailed_route_num_drvs] router violations left"
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # The held nets go back to regular nets without wires; their DEF text is put back afterwards
 foreach net $held {
