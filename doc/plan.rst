@@ -803,9 +803,9 @@ total                   94     and two flops
 Each ``abort_clear`` bit drives about 45 loads, which in the routed base lie between x = 126 and
 294 um (ingest, window entries, issue and continuation registers, SRAM stages, read registers and
 the clear registers). The estimate is about 20 repeaters, so the ECO adds about 115 cells, within the
-250 cells that may be added or moved. The two flops take the places of the spare flops beside the
-window (x = 185 um) and beside the scatter (x = 285 um). Both are already on ``clk`` leaves and in
-scan chains, so the clock tree and the chains keep their structure. Their ``D`` paths start at the
+250 cells that may be added or moved. The two flops are placed beside the lane pending flops, on
+their ``clk`` leaf, which reaches them through a tap over one of its wire segments, and in their
+scan chain. The spare flops are not used. Their ``D`` paths start at the
 ``ingest_reserved`` pin, whose 555 ps budget leaves 526 ps, and run 285 um at most, estimated at
 about 250 ps.
 
