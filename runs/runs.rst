@@ -19,6 +19,9 @@ the base's final database from then on. Runs e07 (the timing ECO in two passes o
 database), a09 (the abort ECO with the clock nets held, on e06, stopped) and a10 (the same on e07)
 are in ``e07-a10-held-clock.rst``; e07's figures are the ECO script's own on its extraction after
 its second route, its cell area sign-off's, and e07 is the base's final database from then on.
+Run a11, the abort ECO on e07 with the trunk's free tracks blocked during its held route, is in
+``a11-trunk-spacing.rst``; its WNS, TNS and hold are the finish report's, its cell area
+sign-off's, and a11 is the abort revision from then on.
 The RTL column names the RTL commit. The flow of r07
 is commit c9e03b5. Global-route figures are the
 stage's own, with both corners in one session. For r06 a session of its own read +9.3 ps.
@@ -100,10 +103,11 @@ n8      832          a842ee0       5 of 5 route rounds   n/a         n/a        
 e06     832          a842ee0       timing ECO, routed    +18.6       0.0         -0.3         n/a         0          8,523 um2
 e07     832          a842ee0       timing ECO, 2 passes  +30.7       0.0         +1.3         n/a         0          8,525 um2
 a10     832          a842ee0       abort ECO, routed     n/a         n/a         n/a          n/a         1 (2)      8,549 um2
+a11     832          a842ee0       abort ECO, routed     -3.8        -0.004      +0.9         n/a         1 (2)      8,549 um2
 ======  ===========  ============  ====================  ==========  ==========  ===========  ==========  =========  ==============
 
 (1) The router's last report. Sign-off's routing check on a02 found 5 violations, all of them the
 base's leftovers, and on a06 none.
 
 (2) A short between the tap net and the leaf that it joins, one net once the tap's wires are
-given to the leaf; sign-off's routing check and DRC pass on a10.
+given to the leaf; sign-off's routing check and DRC pass on a10 and a11.

@@ -39,11 +39,11 @@ cle_slice_abort,core_area_um2,63103.2
 cle_slice_abort,die_area_um2,66066.6
 cle_slice_abort,excepted_endpoints,364
 cle_slice_abort,exceptions,7
-cle_slice_abort,hold_slack_ns,-0.004994
+cle_slice_abort,hold_slack_ns,0.000865
 cle_slice_abort,max_delays_ns,1.111
 cle_slice_abort,period_ns,1.111
-cle_slice_abort,power_mw,68.5785
-cle_slice_abort,setup_slack_ns,-0.005176
+cle_slice_abort,power_mw,68.5691
+cle_slice_abort,setup_slack_ns,-0.003803
 cle_slice_abort,synth_cells,50832
 cle_slice_abort,timed_endpoints,25482
-cle_slice_abort,wire_length_um,1.21383e+06
+cle_slice_abort,wire_length_um,1.21384e+06

@@ -28,28 +28,26 @@ scan shift through all nine chains (4,894 flops), the four-state reset simulatio
 check-clock`: 63.5 ps of skew and 471.4 ps of insertion at SS, the port registers 49.4 ps apart;
 `signoff/pending`).
 
-The abort revision's final database is run a10: `make abort` on e07, with every clock net held
-through the ECO's detailed route. Its own checks pass: 204 cells added and none moved (limit
-250); both new flops on a leaf of e07's tree, whose cells, macros and clock wires are unchanged
-(802 of 803 clock nets with equal wires, and the new flops' leaf keeping its 134 wire shapes and
-adding 8); scan shift through all nine chains (4,896 flops). `signoff run
-signoff/cle_slice_abort.toml --record` judged it before its pending rows were written:
+The abort revision's final database is run a11: `make abort` on e07, with every clock net held
+through the ECO's detailed route and the tracks that the clock trunk's spacing rule keeps free
+blocked during it (`runs/a11-trunk-spacing.rst`). Its own checks pass: 204 cells added and none
+moved (limit 250); both new flops on a leaf of e07's tree, whose cells, macros and clock wires are
+unchanged (802 of 803 clock nets with equal wires, and the new flops' leaf keeping its 134 wire
+shapes and adding 8); scan shift through all nine chains (4,896 flops). `signoff run
+signoff/cle_slice_abort.toml --record` judged it:
 
-- abort revision (a10): `SIGNOFF FAIL cle_slice_abort (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record`
+- abort revision (a11): `SIGNOFF OPEN cle_slice_abort (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record`
 
-Frozen, routing, DRC, LVS, IR drop (1.95%), the function checks and the goals pass, the 3-cycle
-abort goal among them. Open: setup -5.2 ps at SS on 4 endpoints (a window refill path through the
-ECO's lane mask gates, and `link_frame` paths into three clock gate enables), hold -5.0 ps at FF
-on 10 base endpoints (`load_data[54]` the worst), and 4 pins over the slew limit at SS on two base
-repeater nets. These stand in `signoff/pending`, and a second run with them read:
-
-- abort revision (a10): `SIGNOFF OPEN cle_slice_abort (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record`
+Hold passes at FF in both modes (+0.9 ps, a `load_data[54]` port path). Frozen, routing, DRC, LVS,
+IR drop (1.88%), the function checks and the goals pass, the 3-cycle abort goal among them. Open, and in
+`signoff/pending`: setup -3.8 ps at SS on 1 endpoint (a window refill path through the ECO's lane
+mask gates) and 4 pins over the slew limit at SS on two base repeater nets.
 
 **The base revision passes sign-off; the abort revision does not, so the design is not signed off.**
 
 Release 1.0 (commit 7085727, `runs/release-1.0.rst`) was built from the earlier base e03 and its
 abort revision a06, and neither of its revisions was signed off. The hand-off views (`make views`)
-were last written from e03 and a06; they have not been built from e07 and a10. The runs since then, and what
+were last written from e03 and a06; they have not been built from e07 and a11. The runs since then, and what
 each decided, are in `runs/`.
 
 The RTL is frozen at commit 9426cc4 (Ulverston-CLE slice plan, section RTL freeze). From then on an
@@ -70,8 +68,9 @@ eco-source` applies to a copy. `make abort` runs the ECO on the base's final dat
   pending flops' clock leaf and in their scan chain.
 - `flow/abort_route.tcl` runs the detailed route in a session of its own, on that DEF, with every
   clock net made a special net whose wires are special wires of the same shapes, so that the
-  router cannot move them. The two new sinks reach their leaf through a tap: a pin laid over one
-  of the leaf's wire segments, which the router joins them to.
+  router cannot move them. Such wires carry no spacing rule, so the tracks that the trunk's rule
+  keeps free beside its wires are blocked for the route. The two new sinks reach their leaf
+  through a tap: a pin laid over one of the leaf's wire segments, which the router joins them to.
 - `flow/abort_hold.py` gives the clock nets their own DEF text back and joins the tap's wires to
   the leaf, and `flow/abort_fill.tcl` places fill and writes the database that the finish takes to
   GDS.
@@ -90,20 +89,20 @@ sign-off timing.
 | cluttered frames, voxels per cycle | at least 3.0 | 3.667 (model 3.603) | bench run workload, bbb8f5a |
 | first result beat after the last voxel | at most 10 cycles | 10 (7 with the readout idle) | bench run workload, bbb8f5a |
 | continuation after its parent, worst row | at most 6 cycles | 4 | bench run chains, bbb8f5a |
-| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a10 sign-off, flow 33c444a (goal `bench_abort_accept_cycles`) |
-| abort revision: cells added or moved by the ECO | at most 250 | 204 added, 0 moved | a10 (flow 33c444a), `make checks-abort` |
-| abort revision: new flops on leaf nets of the base's tree, clock tree frozen | every one | 2 of 2; tree cells, macros and clock wires unchanged (the new flops' leaf adds 8 shapes) | a10 (flow 33c444a), `make checks-abort` |
-| abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,896 flops | a10 (flow 33c444a), `make checks-abort` |
+| abort revision: next frame after an abort | at most 3 cycles | 3 over 178 aborts | a11 sign-off, flow d515c73 (goal `bench_abort_accept_cycles`) |
+| abort revision: cells added or moved by the ECO | at most 250 | 204 added, 0 moved | a11 (flow d515c73), `make checks-abort` |
+| abort revision: new flops on leaf nets of the base's tree, clock tree frozen | every one | 2 of 2; tree cells, macros and clock wires unchanged (the new flops' leaf adds 8 shapes) | a11 (flow d515c73), `make checks-abort` |
+| abort revision: scan shift of the ECO netlist | every chain | 9 of 9 chains, 4,896 flops | a11 (flow d515c73), `make checks-abort` |
 | die area | at most 68,200 um2 | 66,067 um2 (566.17 x 116.69 um); release 1.0: 68,198.6 um2 | n1 floorplan, a842ee0; r10 sign-off, 5304b3c |
 | utilization at the start | 46% | 46.6% on the floorplan's database; release 1.0: 44.5% | n1 and e03, `make check-utilization` |
-| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +30.8 ps, output setup +236.6 ps; release 1.0: -14.6 ps, output -8.2 ps | e07 sign-off, flow bcadf2c |
-| hold at FF, 8 ps | at least 0 | +1.18 ps (e06: -1.06 ps); release 1.0: +2.1 ps | e07 sign-off, flow bcadf2c |
-| slew | 0.32 ns | no pin over; release 1.0: 9 pins over | e07 sign-off, flow bcadf2c |
+| setup at SS, 900 MHz, 5% OCV, 30 ps | WNS at least 0 at sign-off | +30.8 ps, output setup +236.6 ps; abort revision: -3.8 ps on 1 endpoint (open), output setup +236.2 ps; release 1.0: -14.6 ps, output -8.2 ps | e07 sign-off, flow bcadf2c; a11 sign-off, flow d515c73 |
+| hold at FF, 8 ps | at least 0 | +1.18 ps (e06: -1.06 ps); abort revision: +0.9 ps (a10: -5.0 ps); release 1.0: +2.1 ps | e07 sign-off, flow bcadf2c; a11 sign-off, flow d515c73 |
+| slew | 0.32 ns | no pin over; abort revision: 4 pins over at SS, worst 0.3316 ns (open); release 1.0: 9 pins over | e07 sign-off, flow bcadf2c; a11 sign-off, flow d515c73 |
 | port registers from their mean | 55.6 ps | 33.9 ps at SS | e07 sign-off, flow bcadf2c |
 | clock skew and insertion (plan's aims) | 50 ps, 350 ps | 63.5 ps, 471.4 ps at SS; 36.3 ps, 310.5 ps at FF | e07, `make check-clock` on the final database (fails) |
 | SLVT share | at most 28% of cells | 6.1% | e07, `make check-vt` |
 | global route overflow | none | 18 (17 on M6) | n8, a0002db |
-| static IR drop | under 2% per rail | VDD 1.88%; release 1.0: 1.57% | e07 sign-off, flow bcadf2c |
+| static IR drop | under 2% per rail | VDD 1.88%; abort revision 1.88%; release 1.0: 1.57% | e07 sign-off, flow bcadf2c; a11 sign-off, flow d515c73 |
 | detailed routing | no violations | none after the timing ECO's second route; sign-off routing check passes | e07 |
 | DRC | clean | pass | e07 sign-off, flow bcadf2c |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | e07 sign-off, flow bcadf2c |
