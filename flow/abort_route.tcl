@@ -86,8 +86,8 @@ puts "ECO: [llength $held] held nets made special, $rect_count wire rectangles a
 
 # SPACING OF HELD NETS WITH A RULE
 # A special net's wires carry no non-default rule, so the router may lay a wire on the track next
-# to a trunk wire, which clock_trunk keeps free by double spacing. In run a10 it did so beside
-# every trunk net: those nets gained 1.5 to 3.7 fF of coupling, clk reached the registers up to
+# to a trunk wire, which clock_trunk keeps free by double spacing. In run a10 it laid 324.6 um of
+# wire there: eight trunk nets gained 1.5 to 3.7 fF of coupling, clk reached the registers up to
 # 15 ps later at FF, and input and scan paths lost hold. Each held wire on a layer where its rule
 # spaces wider than the layer therefore gets an obstruction on every track that the rule keeps
 # free beside it, as wide as the layer's wires and as long as the wire, for the route only.
