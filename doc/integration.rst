@@ -275,31 +275,21 @@ derate, so their arcs are estimates.
 What is not signed off
 ======================
 
-The block is not signed off, and neither revision has passed sign-off. The project README says so,
-and ``signoff/pending``, which it keeps current, lists every open miss with its figure. In run e03
-(the committed flow, the timing ECO on the routed database included) sign-off left these classes
-open, while routing, DRC, LVS, hold, the clock checks, port skew and IR drop passed:
+The block is not signed off: the base passes sign-off and the abort revision does not. The
+project README gives each verdict, and ``signoff/pending`` lists every open miss with its figure.
 
-- setup at SS (-14.6 ps on 11 endpoints, from the ``result_ready`` input into the beat select)
-  and at the ``result_data`` outputs (-8.2 ps on 3),
-- slew over the 0.32 ns limit on 9 pins at SS and 10 at FF,
-- the project's own clock aims (skew and insertion, port registers within 25 ps), which the
-  sign-off clock checks do not hold.
+- Base, run e07: ``SIGNOFF PASS``. The slice plan's own clock aims, which sign-off does not
+  judge, stay missed: 63.5 ps of skew and 471.4 ps of insertion at SS against 50 and 350 ps, and
+  the port registers 49.4 ps apart against 25.
+- Abort revision, run a11 (the abort ECO on e07): ``SIGNOFF OPEN``, with two classes open: setup
+  at SS (-3.8 ps on 1 endpoint, a window refill path through the ECO's lane mask gates) and slew
+  (4 pins over the 0.32 ns limit at SS, on two base repeater nets).
 
-The abort revision's judged database (run a06) was built on e03's final database. Routing, DRC,
-LVS, hold and its frozen checks pass, and it carries the base's classes: setup -16.8 ps at SS on
-the same 11 ``result_ready`` endpoints, -6.8 ps at ``result_data`` on 3, and 10 pins over the slew
-limit at SS (the base's 9 and one more on a base net), 1 at TT and 10 at FF. Its own logic keeps
-at least 105.0 ps of setup slack on estimates. The base's views in ``build/views/base/`` were last
-written from e03's final database, the abort revision's in ``build/views/abort/`` from a06's.
-
-Release 1.0 (commit 7085727) rebuilt both revisions with ``make signoff`` from a clean checkout.
-Its final netlists, DEFs and SDCs equal e03's and a06's, so these views and figures are the
-release's. Sign-off's release bars fail on both revisions on slack and electrical, the classes
-above, and on nothing else.
-
-Until that list is empty, the views serve floorplanning, pin and power planning and trial timing,
-and no figure taken from them is a sign-off figure.
+The views in ``build/views/base/`` and ``build/views/abort/`` were last written from runs e03 and
+a06, the databases of release 1.0 (commit 7085727), not from e07 and a11. Release 1.0's sign-off
+failed on both revisions on slack and electrical. Until both revisions pass and the views are
+written from them, the views serve floorplanning, pin and power planning and trial timing, and no
+figure taken from them is a sign-off figure.
 
 Open interface question
 =======================
