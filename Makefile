@@ -13,7 +13,7 @@ include $(wildcard mk/*.mk)
 .PHONY: help test signoff-function signoff-function-abort signoff-early checks signoff ci
 
 help:
-	@echo "make test              model report, issue-window unit bench, top-level bench"
+	@echo "make test              model report, issue-window unit bench, top-level bench, RTL scan-port bench"
 	@echo "make signoff-function  signoff: lock, design, bench, coverage, mutants"
 	@echo "make signoff-function-abort  the same five checks on the abort revision's patched sources"
 	@echo "make global-place      synthesis, scan, floorplan and global placement (as far as CI runs)"
@@ -31,7 +31,7 @@ help:
 	@echo "make ci                what CI runs"
 
 # TESTS
-test: model-report test-window bench
+test: model-report test-window bench bench-rtl-scan
 
 # SIGN-OFF
 signoff-function:

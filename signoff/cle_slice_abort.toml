@@ -27,6 +27,12 @@ sdc = ["flow/cle_slice.sdc"]
 name = "shift"
 sdc = ["flow/cle_slice.sdc"]
 
+# The RTL ties scan_out low and the chains drive it only after stitching, so this bench of the
+# scan ports runs on the RTL alone, never in gate-level simulation.
+[[extra_bench]]
+top = "cle_slice_rtl_scan_tb"
+files = ["build/eco/src/tests/rtl_scan/cle_slice_rtl_scan_tb.sv"]
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
