@@ -942,6 +942,14 @@ registers           register map, counter writes against events
 The issue window's unit bench (``tests/window/cle_issue_window_tb.sv``, ``make test-window``)
 replays the model's traces and compares every output of ``cle_issue_window`` in every cycle.
 
+The scan-port bench (``tests/rtl_scan/cle_slice_rtl_scan_tb.sv``, ``make bench-rtl-scan``) runs on
+the RTL alone, where ``scan_out`` is tied low. It checks that ``scan_out`` is 0 at every change and
+at every edge of both clocks, through reset, a table row, two frames and a register read with
+``scan_enable`` low, then 40 cycles with ``scan_enable`` high and 40 low again, with ``scan_in``
+random throughout. The stitched netlist drives ``scan_out`` from the chains, so the top-level
+testbench cannot judge it, and sign-off runs this bench in its coverage and mutants checks only, not
+in gate-level simulation. The chains themselves are covered by the scan shift simulation.
+
 The free count of the issue window is a sorting network of 19 comparators. A fault in it that
 undercounts free entries only changes when lanes are taken, and shows in the accept and first-beat
 cycles of frames that fill the window. The top-level run ``back_to_back`` has seven such frames with

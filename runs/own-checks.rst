@@ -109,3 +109,47 @@ having been rerouted by the ECO's detailed route (``n8-committed-flow.rst``):
     clock net clock_local_net_27 has 0 of its 107 wire shapes changed and 1 new
     clock net clock_local_net_44 has 46 of its 134 wire shapes changed and 18 new
     FAIL  abort_leaf: 3 changes to the clock tree, its sinks or the macros
+
+
+Scan-port bench on the RTL
+==========================
+
+The RTL ties ``scan_out`` low, and the chains drive it only once they are stitched after synthesis.
+The top-level testbench also runs in gate-level simulation on the stitched netlist, so it cannot
+judge ``scan_out``.
+
+``make bench-rtl-scan`` runs ``tests/rtl_scan/cle_slice_rtl_scan_tb.sv`` on the RTL under
+Verilator, and ``make test`` includes it. Sign-off runs the same bench as an extra bench of its
+coverage and mutants checks, for both revisions. ``make bench-rtl-scan-bad`` plants the tie to 1 in
+a copy of the RTL. On the RTL of commit 8516e9c and on that copy:
+
+::
+
+    (good)  scan_out checked 280 times, 0 misses
+            BENCH PASS
+    (bad)   MISS 0.000 ns (power-up reset): scan_out = 000000001 at a change, scan_enable 0
+            scan_out checked 280 times, 280 misses
+            BENCH FAIL
+            bench-rtl-scan-bad: the bench failed on scan_out as expected
+
+The function checks that CI runs were also given a copy of the project with the same fault. Both
+sign-off checks that run the bench failed, and so did ``make test``:
+
+::
+
+    ERROR coverage     1 of 2 items passed, 127 s
+            error run: run default of cle_slice_rtl_scan_tb does not pass: BENCH FAIL, after: scan_out checked 280 times, 280 misses; ...
+    ERROR mutants      0 of 1 items passed, 175 s
+            error run: with no mutant on, run default of cle_slice_rtl_scan_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, ...
+    make: *** [mk/bench.mk:65: bench-rtl-scan] Error 1
+
+Weaknesses:
+
+- Verilator holds two states, so an unknown or floating ``scan_out`` cannot show in this bench. The
+  four-state check runs on netlists, where ``scan_out`` comes from the chains, and prints it
+  without judging it.
+- No transfer is offered while ``scan_enable`` is high or after it. The bench judges only
+  ``scan_out`` and that its own handshakes complete.
+- Sign-off counts an extra bench in coverage and mutants, but not at a release, where only the
+  top-level testbench binds. A mutant that changes only ``scan_out`` in the RTL is then caught by
+  no bench that binds.

@@ -119,7 +119,7 @@ sign-off timing.
 
 | command | what it does |
 |---|---|
-| `make test` | reference model report, issue-window unit bench, top-level bench |
+| `make test` | reference model report, issue-window unit bench, top-level bench, RTL scan-port bench (`scan_out` tied low) |
 | `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make signoff-function-abort` | the same five checks on the abort revision's patched sources |
 | `make global-place` | synthesis, scan swap, floorplan, power grid, global placement and scan stitching (as far as CI runs) |
@@ -139,6 +139,7 @@ sign-off timing.
 | `bash .ci/run` | what CI runs: the function checks of both revisions and the unit tests beside the flow through placement |
 
 Each own check has a `-bad` target (`make check-scan-bad` and so on) that plants a fault and
-expects the check to fail. Build outputs go to `build/`. The specification (Ulverston-CLE slice
+expects the check to fail. `make bench-rtl-scan-bad` ties `scan_out` to 1 in a copy of the RTL and
+expects the scan-port bench to fail. Build outputs go to `build/`. The specification (Ulverston-CLE slice
 plan), the port and register specification (Ulverston-CLE slice interface) and the Design review
 record are in `doc/`. The run table, a record of each run that decided something and the own checks' good and bad runs are in `runs/`.
